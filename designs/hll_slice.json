@@ -1,19 +1,83 @@
 {
   "top": "hll_slice",
-  "files": [],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+  "files": [
+    "rtl/hll_bank_arbiter.v",
+    "rtl/hll_bank_pipeline.v",
+    "rtl/hll_bias_rom.v",
+    "rtl/hll_clock_gate.v",
+    "rtl/hll_core_reset.v",
+    "rtl/hll_csd_multiplier.v",
+    "rtl/hll_egress.v",
+    "rtl/hll_epoch_tracker.v",
+    "rtl/hll_estimate.v",
+    "rtl/hll_estimate_divide_step.v",
+    "rtl/hll_estimate_leading_zeros.v",
+    "rtl/hll_estimate_ln_table.v",
+    "rtl/hll_full_adder.v",
+    "rtl/hll_half_adder.v",
+    "rtl/hll_ingress.v",
+    "rtl/hll_merge_reader.v",
+    "rtl/hll_merge_unit.v",
+    "rtl/hll_mixer.v",
+    "rtl/hll_partition.v",
+    "rtl/hll_pass_control.v",
+    "rtl/hll_rank_encoder.v",
+    "rtl/hll_register_port.v",
+    "rtl/hll_reset_sync.v",
+    "rtl/hll_sketch_clear.v",
+    "rtl/hll_sketch_memory.v",
+    "rtl/hll_slice.v",
+    "rtl/hll_sync.v",
+    "rtl/hll_update_encoder.v",
+    "rtl/hll_update_fifo.v"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/hll_model.py",
-  "macros": ["fakeregfile_128x64", "hll_partition"],
+  "macros": [
+    "fakeregfile_128x64",
+    "hll_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice.mk", "sdc": ["constraints/hll_slice/func.sdc"]},
-  "goal": {"figure": "ingest_keys_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "constraints/hll_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ingest_keys_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,117 @@
+# Partition build
+
+PARTITION        := hll_partition
+PARTITION_BUILD  := $(abspath $(BUILD))/$(PARTITION)
+PARTITION_FLOW   := flow/partition
+PARTITION_SDC    ?= constraints/$(PARTITION)/func.sdc
+PARTITION_LOGS   := $(PARTITION_BUILD)/logs
+PARTITION_REPORTS := $(PARTITION_BUILD)/reports
+
+export PARTITION_BUILD
+export PARTITION_SDC := $(abspath $(PARTITION_SDC))
+
+# Sources from the design description, else every file in rtl/
+PARTITION_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))")
+ifeq ($(strip $(PARTITION_SOURCES)),)
+PARTITION_SOURCES := $(wildcard rtl/*.v)
+endif
+PARTITION_INCLUDES := rtl
+
+# Slow-corner views for synthesis: LVT first for flops and ties, the macro last
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,$(2), \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+PARTITION_LIBERTY := $(strip $(call kit_liberty,SS,LVT RVT SLVT) $(KIT_LIB)/fakeregfile_128x64.lib)
+PARTITION_DONT_USE := $(PARTITION_FLOW)/dont_use.txt
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PARTITION_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeregfile_128x64.lef
+
+# A stage runs again when the content of its inputs changes. Each stage has a
+# hash file that is rewritten only when the hash changes, and the stage's
+# output depends on that file alone.
+#   $(call input_hash,HASH_FILE,FILES,SETTINGS)
+define input_hash
+$(1): $(2) FORCE
+	@mkdir -p $$(@D) $(PARTITION_LOGS)
+	@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$(basename $$@)): inputs changed"; fi
+endef
+
+PARTITION_COMMON := $(PARTITION_FLOW)/settings.tcl $(PARTITION_DONT_USE) $(PARTITION_SDC)
+PARTITION_NETLIST := $(PARTITION_BUILD)/synth/$(PARTITION).v
+
+# Synthesis
+$(eval $(call input_hash,$(PARTITION_BUILD)/hash/synth,\
+	$(PARTITION_SOURCES) $(wildcard rtl/*.vh) $(PARTITION_SDC) $(PARTITION_DONT_USE) tools/synth.tcl,\
+	$(PARTITION_LIBERTY) $(PARTITION_LEF)))
+$(PARTITION_NETLIST): $(PARTITION_BUILD)/hash/synth
+	@echo "partition: synthesis"
+	@mkdir -p $(@D)
+	@$(call synthesize,$(PARTITION),$(PARTITION_SOURCES),$(PARTITION_INCLUDES),$(PARTITION_LIBERTY),$(PARTITION_SDC),$(PARTITION_DONT_USE),$@,$(PARTITION_LOGS)/1_synth.log,$(PARTITION_LEF))
+	@grep -E "FLOW-040" $(PARTITION_LOGS)/1_synth.log || true
+	@mkdir -p $(PARTITION_REPORTS)
+	@python3 scripts/banned_share.py $@ $(addprefix --liberty ,$(filter-out %fakeregfile_128x64.lib,$(PARTITION_LIBERTY))) \
+		> $(PARTITION_REPORTS)/banned_share.rpt 2>&1; tail -1 $(PARTITION_REPORTS)/banned_share.rpt
+
+# Layout stages: each reads the database of the one before
+#   $(call layout_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA_INPUTS)
+define layout_stage
+$$(eval $$(call input_hash,$(PARTITION_BUILD)/hash/$(1),$(3) $(PARTITION_FLOW)/$(2) $(PARTITION_COMMON) $(5)))
+$(4): $(PARTITION_BUILD)/hash/$(1)
+	@echo "partition: $(1)"
+	@$$(call layout,$(PARTITION_FLOW)/$(2),$(PARTITION_LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan.tcl,$(PARTITION_NETLIST),$(PARTITION_BUILD)/2_floorplan.odb,$(wildcard $(PARTITION_FLOW)/pins/*.txt)))
+$(eval $(call layout_stage,3_1_scan_swap,scan_swap.tcl,$(PARTITION_BUILD)/2_floorplan.odb,$(PARTITION_BUILD)/3_1_scan_swap.odb))
+$(eval $(call layout_stage,3_2_global_place,global_place.tcl,$(PARTITION_BUILD)/3_1_scan_swap.odb,$(PARTITION_BUILD)/3_2_global_place.odb))
+$(eval $(call layout_stage,3_3_scan_stitch,scan_stitch.tcl,$(PARTITION_BUILD)/3_2_global_place.odb,$(PARTITION_BUILD)/3_3_scan_stitch.odb))
+$(eval $(call layout_stage,4_place,place.tcl,$(PARTITION_BUILD)/3_3_scan_stitch.odb,$(PARTITION_BUILD)/4_3_repair_timing.odb))
+
+# Views for the slice, one session a corner, from the placed database for now
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+PARTITION_VIEW_SOURCE ?= $(PARTITION_BUILD)/4_3_repair_timing.odb
+define view_corner
+$$(eval $$(call input_hash,$(PARTITION_BUILD)/hash/5_views_$(1),$(PARTITION_VIEW_SOURCE) $(PARTITION_FLOW)/views.tcl $(PARTITION_COMMON)))
+$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_BUILD)/hash/5_views_$(1)
+	@echo "partition: views at $(1)"
+	@mkdir -p $(PARTITION_VIEWS)
+	@VIEW_CORNER=$(1) VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) $$(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_LOGS)/5_views_$(1).log)
+endef
+$(foreach corner,SS FF TT,$(eval $(call view_corner,$(corner))))
+$(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_VIEWS)/$(PARTITION)_SS.lib
+
+# Picture of the placement
+$(PARTITION_BUILD)/4_place.png: $(PARTITION_BUILD)/4_3_repair_timing.odb
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(PARTITION_LEF)' DEF_FILE=$(PARTITION_BUILD)/4_3_repair_timing.def IMAGE_FILE=$@ \
+		openroad -exit scripts/layout_picture.tcl > $(PARTITION_LOGS)/picture.log 2>&1 || tail -5 $(PARTITION_LOGS)/picture.log
+
+.PHONY: partition partition-synth partition-floorplan partition-scan partition-place partition-views \
+	partition-early partition-checks partition-picture FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+partition: partition-place partition-views partition-checks
+partition-synth: $(PARTITION_NETLIST)
+partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
+partition-scan: $(PARTITION_BUILD)/3_3_scan_stitch.odb
+partition-place: $(PARTITION_BUILD)/4_3_repair_timing.odb
+partition-views: $(foreach corner,SS FF TT,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(PARTITION_VIEWS)/$(PARTITION).lef
+partition-picture: $(PARTITION_BUILD)/4_place.png
+
+# Project checks on the netlist and the placed partition
+partition-checks: $(PARTITION_BUILD)/4_3_repair_timing.odb
+	@python3 scripts/banned_share.py $(PARTITION_NETLIST) $(addprefix --liberty ,$(filter-out %fakeregfile_128x64.lib,$(PARTITION_LIBERTY)))
+	@CHECK_DATABASE=$(PARTITION_BUILD)/4_3_repair_timing.odb $(call layout,scripts/check_floorplan.tcl,$(PARTITION_LOGS)/check_floorplan.log)
+	@grep -E "^(PASS|FAIL)" $(PARTITION_LOGS)/check_floorplan.log
+
+# Constraints and taps before routing, on the DEF after global placement
+partition-early: $(PARTITION_BUILD)/4_3_repair_timing.odb
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_BUILD)/4_1_global_place.def \
+		--out $(PARTITION_BUILD)/signoff_early
