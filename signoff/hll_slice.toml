@@ -25,3 +25,61 @@ name = "hll_partition"
 lef = "build/hll_partition/views/hll_partition.lef"
 gds = "build/hll_partition/final/hll_partition.gds"
 lib = { slow = "build/hll_partition/views/hll_partition_SS.lib", fast = "build/hll_partition/views/hll_partition_FF.lib", typical = "build/hll_partition/views/hll_partition_TT.lib" }
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "key_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "hash_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port*swap_req*"]
+reason = "swap request level of the four-phase handshake into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass_control*req_seen*", "u_pass_control*core_down*", "u_pass_control*pass_running*"]
+reason = "swap acknowledge, core reset state and pass status levels into clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass_control*pass_toggle*"]
+stages = 3
+reason = "completion toggle into clk_reg, one stage longer than the core reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_estimate*record*"]
+reason = "result record, held without reset and loaded in clk_reg only on a synchronized toggle edge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, and the RTL only declares the scan ports"
