@@ -1,0 +1,128 @@
+# Slice build
+
+SLICE_BUILD := $(abspath $(BUILD))/hll_slice
+SLICE_FLOW := flow/slice
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+SLICE_RESULTS := $(SLICE_BUILD)/layout
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_HASH := $(SLICE_BUILD)/hash
+SLICE_NETLIST := $(SLICE_SYNTH)/hll_slice.v
+SLICE_SDC := constraints/hll_slice/func.sdc
+
+# Partition views, written from the placed partition
+SLICE_PARTITION_VIEWS ?= $(abspath $(BUILD))/hll_partition/views
+SLICE_PARTITION_LEF := $(SLICE_PARTITION_VIEWS)/hll_partition.lef
+SLICE_PARTITION_SLOW := $(SLICE_PARTITION_VIEWS)/hll_partition_SS.lib
+SLICE_PARTITION_FAST := $(SLICE_PARTITION_VIEWS)/hll_partition_FF.lib
+
+# The top's own RTL. The partition is a black box, given by its Liberty view.
+SLICE_RTL := $(addprefix rtl/, \
+	hll_slice.v hll_core_reset.v hll_reset_sync.v hll_sync.v hll_clock_gate.v \
+	hll_ingress.v hll_egress.v hll_pass_control.v hll_merge_unit.v \
+	hll_estimate.v hll_estimate_divide_step.v hll_estimate_leading_zeros.v \
+	hll_estimate_ln_table.v hll_bias_rom.v hll_register_port.v)
+
+# Kit views at both corners, all three thresholds
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LIB_DIR := $(SLICE_PLATFORM)/lib/NLDM
+slice_liberty = $(foreach vt,LVT RVT SLVT, \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLICE_SLOW_LIBS := $(strip $(call slice_liberty,SS) $(SLICE_PARTITION_SLOW))
+SLICE_FAST_LIBS := $(strip $(call slice_liberty,FF) $(SLICE_PARTITION_FAST))
+SLICE_TECH_LEF := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef
+SLICE_CELL_LEFS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells barred in synthesis and layout: flops without a scan twin, latches, the
+# asynchronous flop, the weakest sizes, and sequential cells other than LVT
+SLICE_DONT_USE := DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* DFFASRHQNx1* SDF* \
+	*x1p*_ASAP7* *xp*_ASAP7* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+# A stage runs again when the content of its inputs changes: its hash file is
+# rewritten only when the hash of those files, the settings and the tool
+# versions changes, and its output depends on that file alone.
+#   $(call slice_hash,HASH_FILE,FILES,SETTINGS,BUILT_FIRST)
+define slice_hash
+$(1): FORCE | $(4)
+	@mkdir -p $$(@D) $(SLICE_LOGS)
+	@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "slice $$(notdir $$@): inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call slice_hash,$(SLICE_HASH)/synth,\
+	$(SLICE_RTL) $(wildcard rtl/*.vh) $(SLICE_SDC) tools/synth.tcl $(SLICE_PARTITION_SLOW),\
+	$(SLICE_SLOW_LIBS) $(SLICE_DONT_USE),\
+	$(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST)))
+$(SLICE_NETLIST): $(SLICE_HASH)/synth
+	@echo "slice: synthesis"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SLICE_DONT_USE) > $(SLICE_SYNTH)/dont_use.txt
+	@$(call synthesize,hll_slice,$(SLICE_RTL),rtl,$(SLICE_SLOW_LIBS),$(SLICE_SDC),$(SLICE_SYNTH)/dont_use.txt,$@,$(SLICE_LOGS)/synth.log,$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_PARTITION_LEF))
+	@grep -E "FLOW-040" $(SLICE_LOGS)/synth.log || true
+
+# Layout stages in order, each a script that reads the database of the one before
+SLICE_STAGES := floorplan partitions taps grid scan global_place place
+slice_db_floorplan := 1_floorplan
+slice_db_partitions := 2_partitions
+slice_db_taps := 3_taps
+slice_db_grid := 4_grid
+slice_db_scan := 5_scan
+slice_db_global_place := 6_global_place
+slice_db_place := 7_place
+slice_input_floorplan := $(SLICE_NETLIST)
+slice_input_partitions := $(SLICE_RESULTS)/1_floorplan.odb
+slice_input_taps := $(SLICE_RESULTS)/2_partitions.odb
+slice_input_grid := $(SLICE_RESULTS)/3_taps.odb
+slice_input_scan := $(SLICE_RESULTS)/4_grid.odb
+slice_input_global_place := $(SLICE_RESULTS)/5_scan.odb
+slice_input_place := $(SLICE_RESULTS)/6_global_place.odb
+
+slice_layout_env = \
+	PLATFORM_DIR=$(SLICE_PLATFORM) \
+	TECH_LEF=$(SLICE_TECH_LEF) \
+	SC_LEF='$(SLICE_CELL_LEFS)' \
+	ADDITIONAL_LEFS='$(SLICE_PARTITION_LEF)' \
+	SLOW_LIB_FILES='$(SLICE_SLOW_LIBS)' \
+	FAST_LIB_FILES='$(SLICE_FAST_LIBS)' \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	SDC_FILE=$(abspath $(SLICE_SDC)) \
+	SYNTH_NETLIST_FILES=$(SLICE_NETLIST) \
+	RESULTS_DIR=$(SLICE_RESULTS) \
+	REPORTS_DIR=$(SLICE_REPORTS)
+
+define slice_stage
+$$(eval $$(call slice_hash,$(SLICE_HASH)/$(1),\
+	$(SLICE_FLOW)/$(1).tcl $(SLICE_FLOW)/settings.tcl $(wildcard $(SLICE_FLOW)/pins/*.txt) \
+	$(SLICE_SDC) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)),\
+	$(SLICE_DONT_USE),$(slice_input_$(1))))
+$(SLICE_RESULTS)/$(slice_db_$(1)).odb: $(SLICE_HASH)/$(1)
+	@echo "slice: $(1)"
+	@mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
+	@$(slice_layout_env) $$(call layout,$(SLICE_FLOW)/$(1).tcl,$(SLICE_LOGS)/$(1).log)
+endef
+$(foreach stage,$(SLICE_STAGES),$(eval $(call slice_stage,$(stage))))
+
+# Picture of the placed slice
+$(SLICE_BUILD)/hll_slice_placed.png: $(SLICE_RESULTS)/7_place.odb scripts/layout_picture.tcl
+	@echo "slice: picture"
+	@QT_QPA_PLATFORM=offscreen \
+	LEF_FILES='$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_PARTITION_LEF)' \
+	DEF_FILE=$(SLICE_RESULTS)/7_place.def \
+	IMAGE_FILE=$@ \
+	openroad -exit -no_init scripts/layout_picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 \
+		|| { tail -5 $(SLICE_LOGS)/picture.log; exit 1; }
+
+.PHONY: slice slice-synth slice-floorplan slice-place slice-picture FORCE
+FORCE:
+
+slice: slice-place slice-picture
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_RESULTS)/4_grid.odb
+slice-place: $(SLICE_RESULTS)/7_place.odb
+slice-picture: $(SLICE_BUILD)/hll_slice_placed.png

@@ -1,0 +1,140 @@
+# Slice layout settings
+
+set design hll_slice
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+# Floorplan, sized from the partition outline in floorplan.tcl
+set partition_master hll_partition
+set partition_columns 4
+set partition_rows 2
+set channel_width 10.0
+set strip_width 8.0
+set edge_margin 2.0
+set site_name asap7sc7p5t
+set row_height 0.27
+# Partition origins sit on the common grid of sites (0.054) and M5 tracks (0.048)
+# in x, and on rows in y that put their M4 pins on the top's tracks.
+set partition_grid_x 0.432
+set partition_halo_x 0.54
+set partition_halo_y 0.54
+
+# Ports
+set pin_dir [file join [file dirname [info script]] pins]
+set side_pin_layer M6
+set end_pin_layer M7
+# North ports are centred on the centre column channel, where the clock runs.
+set north_pin_span 70.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set channel_strap_width 0.12
+set channel_strap_pitch 2.16
+set upper_strap_width 1.6
+set upper_strap_spacing 1.0
+set upper_strap_pitch 10.8
+set stack_cut_rows 2
+
+# Scan
+# The first stage of each data synchronizer stays a plain flop. The reset
+# synchronizers use the kit's only asynchronous flop, which has no scan twin.
+set scan_exclude_pattern {_sync\.stage\\?\[0\\?\]}
+set scan_swaps {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_L
+}
+
+# Placement
+set place_density 0.55
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set setup_margin 0
+set bus_repeater BUFx4_ASAP7_75t_L
+# Bus wires run about 114 um from one column channel to the next. Other nets
+# are cut a little further apart, so that their repeaters rarely land over a
+# partition.
+set max_wire_length 150
+
+# Instance groups of the top, by module path. The centre group fills the whole
+# centre channel, because the merge unit takes a word from every partition.
+set logic_groups {
+    west_strip   {u_ingress u_core_reset.u_sync}
+    east_strip   {u_egress}
+    centre       {u_merge_unit u_estimate u_pass_control}
+    register     {u_register_port}
+}
+
+# Read the kit, the partition abstract and the corners
+proc read_libraries {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(SC_LEF) {
+        read_lef $lef
+    }
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Set wire values after the design is linked. The kit gives M8 and M9 no
+# resistance, which stops the supply drop analysis, so they get a small one.
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
+    set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
+}
+
+# Add new cells to the group whose area they stand in, since legalization keeps
+# every other cell out of a group's area. Later stages call it too, before each
+# legalization that follows new buffers or the clock tree.
+proc join_groups_by_location {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region [$block getRegions] {
+            set area [lindex [$region getBoundaries] 0]
+            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                $region addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "Cells joined to a group by location: $joined"
+}
+
+proc load_stage {odb} {
+    read_libraries
+    read_db $odb
+    read_sdc $::env(SDC_FILE)
+    set_wire_values
+}
+
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+}
