@@ -1,0 +1,969 @@
+===============================
+Hooking-HLL slice specification
+===============================
+
+The Hooking-HLL slice counts distinct 64-bit keys with a HyperLogLog sketch of
+m = 4,096 six-bit registers, and passes the 64-bit hash of every key east to the
+hash-partition stage. It is built in ASAP7 for a 1.06 GHz core clock as the top
+level ``hll_slice``, which holds eight instances of one hardened partition,
+``hll_partition``. Each partition serves two key lanes and holds its share of the
+sketch in eight SRAM macros. The top deals the lanes out, gathers the hashes,
+runs the merge pass that turns the eight partial sketches into an estimate, and
+owns the register port through which you swap sketches and read the result.
+
+The ports, the register map and the sequences that software and a testbench see
+are specified in the document *Hooking-HLL slice interface*. This document is the
+plan behind them.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Level
+     - Contents
+     - Planned cells
+   * - ``hll_partition``
+     - two key lanes with their mixers, the lane FIFOs, four bank pipelines,
+       eight ``fakeregfile_128x64`` macros and the merge reader
+     - 22,000
+   * - ``hll_slice``
+     - ingress and egress strips, pass controller, merge and estimate units,
+       register port, eight partitions
+     - 17,000 of its own
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Name
+     - Value
+   * - ``LANES_PER_PARTITION``
+     - 2 (legal 1 to 3), set once in ``rtl/hll_config.vh``
+   * - ``PARTITIONS``
+     - 8
+   * - Lanes of the slice
+     - ``PARTITIONS * LANES_PER_PARTITION`` = 16
+   * - Lane ``i``
+     - partition ``i / LANES_PER_PARTITION``, local lane ``i % LANES_PER_PARTITION``
+   * - Registers
+     - 4,096 of 6 bits
+   * - Banks per partition
+     - 4, each with macro ``A[b]`` (set 0) and ``B[b]`` (set 1)
+   * - Lane FIFO depth, reserve
+     - 16 entries, 10 entries
+
+The lane count is the parameter that moves size most. It is fixed at the value
+whose placed cell count for the slice comes nearest the required 193,000. The
+placed count is the first synthesis of each level plus the taps, port buffers,
+repeaters and hold buffers of its first placement, which add about 9,000 cells at
+the top and 2,700 in each partition. Both counts stand in the run table.
+
+
+Key path
+========
+
+A key is accepted on the ``clk_core`` edge at which its lane's ``key_valid`` and
+``key_ready`` are both high. Every stage below is a ``clk_core`` register, and
+``t`` is the acceptance edge.
+
+.. list-table:: Key path stages
+   :header-rows: 1
+   :widths: 10 24 50 16
+
+   * - Stage
+     - Location
+     - Content
+     - Loaded at
+   * - S0
+     - top, west strip
+     - ``key_valid``, ``key_data``, swap marker (one bit per partition, all equal)
+     - t
+   * - S1
+     - partition, west edge
+     - ``key_valid``, ``key_data``, ``epoch_swap``
+     - t+1
+   * - S2
+     - partition
+     - round 1: xorshift, then carry-save tree, registered as sum and carry rows
+     - t+2
+   * - S3
+     - partition
+     - round 1 carry-propagate add, registered product
+     - t+3
+   * - S4
+     - partition
+     - round 2: xorshift, then carry-save tree
+     - t+4
+   * - S5
+     - partition
+     - round 2 carry-propagate add
+     - t+5
+   * - S6
+     - partition, east edge
+     - final xorshift, ``hash_valid`` and ``hash_data`` (partition outputs)
+     - t+6
+   * - S7
+     - top, east strip
+     - egress register, drives the ``hash_valid`` and ``hash_data`` ports
+     - t+7
+   * - U1
+     - partition
+     - sketch update ``{bank, word, field, rank, epoch}`` formed from S6
+     - t+7
+   * - FIFO
+     - partition
+     - entry written into the lane FIFO of the update's bank
+     - t+8
+
+The downstream stage samples the hash at edge t+8, the same for every lane. The
+data registers load on every edge and carry no reset, and only the valid bits are
+reset. ``hash_data`` is therefore undefined while ``hash_valid`` is low.
+
+S0 to S1 and S6 to S7 are each one full cycle of repeated wire across up to three
+partitions. You cannot add a stage to the far columns only, because every lane
+must have the same latency.
+
+Hash function
+-------------
+
+The mixer is the MurmurHash3 64-bit finalizer (fmix64), with every operation
+modulo 2^64::
+
+    h = k ^ (k >> 33)
+    h = h * 0xff51afd7ed558ccd        round 1
+    h = h ^ (h >> 33)
+    h = h * 0xc4ceb9fe1a85ec53        round 2
+    h = h ^ (h >> 33)                 final xorshift
+
+Each constant is recoded into canonical signed digits. Both have 22 non-zero
+digits below bit 64 (a digit at bit 64 falls outside the result), so each
+multiply is the carry-save sum of 22 rows. A digit +1 at position s adds the
+operand shifted left by s, and a digit -1 adds the inverted shifted operand and
+2^s to a constant correction row. Every row is truncated to 64 bits. The tree is
+built from the kit's ``FAx1_ASAP7_75t_L`` and ``HAxp5_ASAP7_75t_L`` cells behind
+the wrappers ``hll_full_adder`` and ``hll_half_adder``, which are the densest
+compressors in the kit and keep the mixers off the small XOR cells that the kit
+update bans. Both cells have inverted outputs (``SN``, ``CON``). A full adder is
+self-dual, so the tree tracks the polarity of each level instead of inserting
+inverters, and only the final two rows are corrected before the carry-propagate
+add of the next stage.
+
+Index and rank
+--------------
+
+The register index is ``j = h[63:52]``. It selects the bank ``j[11:10]``, the
+word ``j[9:3]`` and the field ``j[2:0]``. The rank is one plus the number of
+leading zeros of ``h[51:0]``, so it runs from 1 to 53 (53 when ``h[51:0]`` is
+zero). U1 computes it with a 52-bit leading-zero count.
+
+
+Sketch update path
+==================
+
+Memory word
+-----------
+
+Bank ``b`` of a partition holds macros ``A[b]`` and ``B[b]``, both
+``fakeregfile_128x64`` (128 words of 64 bits, one read port on ``rclk`` and one
+write port on ``wclk``). The read address is sampled at the rising ``rclk`` edge
+with ``ren_in`` high, and ``rdata_out`` is valid 218 ps later and held until the
+next read. The write takes place at the rising ``wclk`` edge with ``wen_in`` high,
+on the bits whose ``wmask_in`` is 1. A read of a word that is written on the same
+edge returns undefined data.
+
+.. list-table:: Word format
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Content
+   * - ``7f+5 : 7f``
+     - register value of field f (f = 0 to 7)
+   * - ``7f+6``
+     - even parity of field f, the XOR of its six value bits
+   * - ``63:56``
+     - written 0
+
+The project's simulation model of the macro (``sim/fakeregfile_128x64.v``) has
+exactly the pins of the LEF and is not synthesized. It returns random data
+(``{$urandom, $urandom}``) for a read of a word written on the same edge, so a
+missing forward shows in two-state simulation. For the parity test it reads the
+plusarg ``+corrupt_ns=T``. At simulation time T (in ns) every macro instance
+inverts bit 0 of word 5, the least significant value bit of field 0, and leaves
+its parity bit as it was.
+
+Lane FIFOs and ready
+--------------------
+
+In U1 each lane forms its update ``{bank, word, field, rank, epoch}``. At the
+next edge it is written into one of the lane's four FIFOs, the one of its bank,
+so that a busy bank never holds up a lane's updates to the other banks. There
+are ``LANES_PER_PARTITION`` x 4 FIFOs per partition, each 16 entries of 17 bits
+(``word[6:0]``, ``field[2:0]``, ``rank[5:0]``, ``epoch``).
+
+The partition's ready register holds one value for all its lanes. At each edge it
+loads 1 when every FIFO of the partition holds at most 5 entries, that is has at
+least RESERVE = 11 free entries, as counted after the previous edge. The top
+registers this value again in the west strip, ANDed with ``init_done`` of all
+partitions and with the state of its reset, and drives ``key_ready``.
+
+The reserve is the number of keys that can still arrive after a FIFO's count is
+taken. Counted edge by edge, with e the edge after which the count is taken and
+the count at most 5:
+
+.. list-table:: Ready round trip
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - e
+     - the FIFO holds at most 5 entries after this edge
+   * - e+1
+     - the partition's ready register loads 1 from that count
+   * - e+2
+     - the top's ready register loads 1, so ``key_ready`` is high in the
+       following cycle
+   * - e+3
+     - the last key admitted on the strength of the count after e is accepted
+   * - e+1 to e+11
+     - FIFO writes of the keys accepted at e-7 to e+3 (write at t+8)
+
+When the count after e is above 5, the partition's ready register loads 0 at
+e+1, the top's at e+2, and the lane accepts no key from e+3 on.
+
+Eleven keys per lane, accepted at e-7 to e+3, can no longer be stopped once the
+count after edge e is taken, and all eleven may target one FIFO, because a FIFO
+is fed by one lane only. Hence RESERVE = 11. A FIFO that held 5 entries after
+edge e therefore never holds more than 16, even if its arbiter serves it not
+once in that time, and no accepted key is ever dropped, whatever the key
+pattern.
+
+The depth of 16 leaves 5 entries of burst room below the reserve, so
+``key_ready`` stays high while every FIFO holds 5 entries or fewer. On uniform
+keys each bank receives 0.5 updates per cycle (0.25 from each lane) and serves 1,
+so its FIFOs rarely hold more than a few entries.
+
+Bank pipeline
+-------------
+
+Each bank has a round-robin arbiter that takes at most one update per cycle from
+its ``LANES_PER_PARTITION`` FIFOs. Priority rotates past the lane served last.
+The bank then does one read-max-write per cycle. For an update that wins
+arbitration in cycle c:
+
+.. list-table:: Read-max-write, one update
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle or edge
+     - Action
+   * - cycle c
+     - the arbiter drives ``raddr_in`` (word) and ``ren_in`` of the macro that the
+       update's epoch selects (epoch 0 ``A[b]``, epoch 1 ``B[b]``)
+   * - edge c+1
+     - the macro samples the read, and register P1 loads
+       ``{valid, sel, word, field, rank}``
+   * - cycle c+1
+     - ``rdata_out`` of macro ``P1.sel`` passes field select, the forwarding
+       multiplexer, the 6-bit maximum with ``P1.rank`` and parity generation
+   * - edge c+2
+     - the write port of macro ``P1.sel`` writes ``waddr_in = P1.word`` with
+       ``wmask_in`` set on the 7 bits of field ``P1.field`` only. The forwarding
+       register loads ``fwd_valid = P1.valid``, ``fwd_sel``, ``fwd_word`` and
+       ``fwd_data[55:0]``, all eight fields of the word as they stand after
+       this write
+
+The field is written even when the maximum equals the stored value. The loop
+from the registered read data to the write port is the bank's critical path and
+must close in one cycle at SS, because it sets the throughput. It sits in the
+8 um channel between ``A[b]`` and ``B[b]``.
+
+The next update may read the same word on the edge at which this one writes it,
+and the macro returns undefined data for that read. Forwarding covers exactly
+this case. In cycle c+2, when P1 holds the next update and ``fwd_valid`` is 1,
+``P1.sel`` equals ``fwd_sel`` and ``P1.word`` equals ``fwd_word``, the bank uses
+``fwd_data`` in place of ``rdata_out``, whichever field the update targets. The
+comparison includes the macro select, because the same address in ``A[b]`` and
+``B[b]`` is a different word. A read sampled one edge or more after a write
+returns the written data from the macro, so only the last write needs a forward.
+
+``fwd_valid`` is set only by a write at that edge and is 0 one cycle later
+unless another write follows. A stored word therefore never outlives the edge
+of its write, whatever clears, swaps or resets come later. An update accepted at
+edge t is written into the sketch at edge t+10 at the earliest.
+
+
+Swap and merge pass
+===================
+
+Epochs
+------
+
+After reset set 0 (the ``A`` macros) fills. Each swap flips the filling set in
+every partition. The swap marker travels with the keys, one bit per partition in
+S0 and S1 and one bit with the lanes' stage word from S1 to S6. Keys that travel
+in the same stage word as the marker belong to the new epoch. When the marker
+moves from S6 to U1, the partition's epoch flips, and the updates formed in U1 at
+that edge carry the new epoch (``epoch_for_word = epoch ^ marker``,
+``epoch <= epoch ^ marker``).
+
+Drain
+-----
+
+``drained`` is a registered partition output that belongs to one swap. It is 1
+after reset. It is cleared at the edge at which S1 captures ``epoch_swap = 1``,
+and it is set once the marker has left U1 and no old-epoch update is left in U1,
+in any FIFO, in the arbiter and P1 stage or in the write stage. Updates of the
+new epoch are ignored, so continuous new-epoch traffic never holds ``drained``
+low.
+
+Pass controller
+---------------
+
+The pass controller in the top runs on ``clk_core``:
+
+1. A swap request that the core accepts (see *Clock-domain crossings*) sets the
+   marker into S0 at the next edge, with or without keys. Key acceptance is not
+   stalled.
+2. The controller waits until every partition's ``drained`` is low, and then
+   until every one is high.
+3. It issues ``merge_start``, a one-cycle pulse, through registers of equal depth
+   to all eight partitions and to the merge unit.
+
+Merge reader
+------------
+
+At ``merge_start`` each partition latches ``old_set``, the set that is not
+filling, and reads its 512 words one per cycle, bank 0 to 3 and word 0 to 127.
+Each word is cleared on the edge after its read, through the write port of the
+same macro, from the registered read address (``wen_in`` high, ``wmask_in`` all
+ones, ``wdata_in`` 0). The clear is one edge late because a read and a write of
+one word on the same edge give undefined data, and the next read on that edge is
+of the next word. A cleared word has all fields 0 with correct parity. The
+reader presents the words in order on ``merge_valid`` and ``merge_data[55:0]``,
+registered, with a latency from ``merge_start`` that is the same in every
+partition, so all eight streams are aligned.
+
+The old set is idle while it is read. Its last old-epoch update was written
+before ``drained`` rose, and new-epoch updates go to the other macro of each bank.
+The next swap cannot start before the pass ends, so the old set is fully cleared
+before it fills again.
+
+Merge unit
+----------
+
+Each cycle the merge unit in the top receives eight words, one per partition. It
+checks the parity of all 64 fields, and every bad field adds one to the pass's
+error count. It takes the maximum over the eight partitions of each field, which
+gives eight register values M per cycle and 4,096 in the pass, and accumulates
+two sums:
+
+.. list-table:: Merge accumulators
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Name
+     - Bits
+     - Content
+   * - V
+     - 13
+     - number of registers with M = 0 (0 to 4,096)
+   * - Zacc
+     - 76
+     - sum of 2^(63-M), exact. Zacc / 2^63 is the harmonic sum Z of 2^-M
+   * - errors
+     - 8
+     - parity errors of the pass, saturating at 255
+
+A field with a parity error is merged with its stored 6-bit value as read, so M
+runs from 0 to 63.
+
+
+Estimate
+========
+
+The estimate arithmetic is integer and bit-exact between the reference model
+and the RTL. The constants are:
+
+.. list-table:: Estimate constants
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Name
+     - Value
+     - Definition
+   * - K
+     - 12,098,219
+     - round(alpha_m * m^2), alpha_m = 0.7213 / (1 + 1.079 / m), m = 4,096
+   * - LN2
+     - 726,817
+     - round(ln 2 * 2^20)
+   * - LNT[k]
+     - k = 0 to 64
+     - round(ln(1 + k/64) * 2^20), LNT[0] = 0, LNT[64] = LN2
+   * - BIAS[i]
+     - i = 0 to 63
+     - signed 16-bit bias correction, generated
+   * - LC limit
+     - 3,100
+     - linear counting threshold
+
+Raw estimate
+------------
+
+The raw estimate is alpha_m * m^2 / Z = K * 2^63 / Zacc. Every register value is
+at most 63, so Zacc is at least 2^12. The unit normalizes Zacc to a 24-bit
+mantissa, divides, and scales back:
+
+1. n is the bit length of Zacc (13 to 76).
+2. zm = Zacc >> (n-24) when n >= 24, otherwise Zacc << (24-n). zm has 24 bits
+   with its top bit set.
+3. q = floor(K * 2^24 / zm), 25 bits.
+4. E_raw = q << (63-n) when n <= 63, otherwise q >> (n-63), saturated at
+   2^48 - 1.
+
+Linear counting
+---------------
+
+When V > 0 the unit also forms LC = m * ln(m / V) in fixed point, with ln
+approximated from a 65-entry table and linear interpolation:
+
+1. e = floor(log2 V), 0 to 12.
+2. f = (V << (12-e)) - 4096, 0 to 4,095, so that V = 2^e * (1 + f/4096).
+3. i = f >> 6 and r = f & 63.
+4. ln1pf = LNT[i] + floor((LNT[i+1] - LNT[i]) * r / 64).
+5. L = 12 * LN2 - (e * LN2 + ln1pf), in units of 2^-20. L is never negative
+   for V from 1 to 4,096 and is at most 8,721,804 (24 bits).
+6. LC = (L + 128) >> 8, which is round(4096 * L / 2^20), at most 34,069.
+
+Selection
+---------
+
+The 48-bit unsigned estimate E is:
+
+1. LC, when V > 0 and LC <= 3,100.
+2. Otherwise, when E_raw < 32,768, max(E_raw - BIAS[E_raw >> 9], 0).
+3. Otherwise E_raw.
+
+Bias table
+----------
+
+The bias table is generated by ``model/gen_bias_table.py``, which is committed
+with its two outputs: ``rtl/hll_bias_rom.v``, a combinational case ROM whose
+header says that it is generated and by which script, and
+``model/bias_table.hex`` for the reference model and the testbench. You must not
+edit either output by hand.
+
+The script simulates sketches that grow one key at a time, with a fixed seed. For
+each key it draws the register index uniformly and the rank from its exact
+distribution, P(rank <= r) = 1 - 2^-r for r from 1 to 52 and rank 53 for the
+remaining 2^-52. At every cardinality n it computes E_raw with the integer
+arithmetic above. BIAS[i] is the rounded mean of E_raw - n over all samples with
+E_raw >> 9 = i, and 0 for a bin without samples.
+
+Pass timing
+-----------
+
+The estimate must be valid, with the result record written and the completion
+toggle flipped, at most 528 ``clk_core`` cycles after the edge S at which the
+top's ``merge_start`` register is set. The design takes 527:
+
+.. list-table:: Merge and estimate pipeline
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - S
+     - the top's ``merge_start`` register is set, one copy per partition
+   * - S+1
+     - every partition samples ``merge_start`` and latches ``old_set``
+   * - S+2+w
+     - the old set samples the read of word w (w = 0 to 511, bank ``w[8:7]``,
+       address ``w[6:0]``)
+   * - S+3+w
+     - word w is cleared, and ``merge_valid`` and ``merge_data`` present it
+   * - S+4+w
+     - merge unit, first level: parity check and maximum of partition pairs
+   * - S+5+w
+     - maximum over all eight partitions, error count of the word
+   * - S+6+w
+     - accumulation into V, Zacc (kept as a carry-save pair) and the error count
+   * - S+517
+     - the last word is accumulated and the merge is done
+   * - S+518 to S+526
+     - estimate unit, 9 stages: Zacc resolved, normalization, division, linear
+       counting and selection
+   * - S+527
+     - result record written, completion toggle flipped, ``pass_running`` falls
+
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 26 20 22
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Levels
+   * - ``clk_core``
+     - ``clk_core``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns (100 MHz)
+     - partition and top
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 4.0 ns (250 MHz), asynchronous to ``clk_core``
+     - 10 ns (100 MHz)
+     - top only
+
+Both modes use the same clock ports. In ``shift`` mode ``scan_en`` is 1 and both
+resets are held inactive by case analysis. Uncertainty is 28 ps for setup and
+8 ps for hold in both modes, with 5% OCV on cells and nets and 10% on the macro,
+whose Liberty view is typical only. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF. Figures that rest on the typical-only macro view are marked
+as estimates in the run records.
+
+``clk_core`` enters at the middle of the north edge, runs down the centre column
+channel and along the centre channel to the clock pin of each partition and to
+the two strips. The partition's insertion delay, from its clock pin to its
+registers at SS and at FF, is a stated budget of the partition. The top's tree
+takes it as the sink delay of each partition clock pin, so that the strip
+registers are balanced with the partitions' registers and not with their pins.
+Hold across the hierarchy on S0 to S1 and S6 to S7 is checked by the flat timing
+run at FF. ``clk_reg`` drives only the register port in the north end of the
+centre column channel.
+
+Clock gates
+-----------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_L`` behind the wrapper
+``hll_clock_gate``, with ``ENA`` = enable OR reset, ``SE`` = ``scan_en``. Gates
+sit on:
+
+* each bank pipeline (4 per partition)
+* the read clock and the write clock of each macro (16 per partition)
+* the merge reader of each partition
+* the merge unit and the estimate unit in the top
+
+The reset term is the distributed synchronous reset of the gate's domain. It
+forces the gate open while the reset is asserted, so the flops behind it see the
+reset.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each goes
+through a two-flop reset synchronizer in its own domain (wrapper
+``hll_reset_sync``), whose output is asserted asynchronously and released at the
+second clock edge after the input rises. ``DFFASRHQNx1_ASAP7_75t_L`` is the kit's only flop with
+asynchronous set and reset, so both stages use it.
+
+The core synchronizer output passes through a registered distribution of
+``RESET_DIST`` = 2 ``clk_core`` stages, with the second stage replicated so that
+every partition and the top's own core logic (west strip, east strip, centre) see
+the synchronous reset on the same edge. The register-side synchronizer output
+passes through one ``clk_reg`` register before it reaches the register logic.
+Every other flop that needs a reset has a synchronous one, because the kit's scan
+flops have no asynchronous reset.
+
+``key_ready`` is the AND of the top's ready register and the core synchronizer
+output, and ``reg_ack`` is the AND of the acknowledge register and the register
+synchronizer output. Each therefore falls in the cycle in which its reset is
+asserted, before the synchronous reset reaches any register. These two paths are
+bounded by ``set_max_delay``.
+
+Reset of one domain
+-------------------
+
+A core reset clears every core register. The partitions then clear all eight
+macros, one word per cycle in each (128 cycles), and raise ``init_done``.
+``key_ready`` stays low until every partition is done, and the top's
+``core_down`` flag stays 1 from the first reset edge until then. The sketch of
+both epochs is lost, the filling set returns to set 0, and a pass in progress is
+abandoned. The record hold register has no reset and keeps the last result. The
+register side goes on working and reports the abort of a pass in progress.
+
+A register-side reset clears the register logic and enters RECOVER (see
+*Clock-domain crossings*). The core goes on working, including a pass in
+progress, but the result of that pass is discarded.
+
+When both resets are asserted together, as at power-on, each domain resets as
+above. RECOVER then ends after the core has finished clearing. Both clocks must
+run while a reset is asserted, because every term below counts clock edges.
+
+Minimum reset lengths
+---------------------
+
+A reset must last until every register of its domain has taken its reset value
+and every handshake that the reset breaks has returned to idle. The terms are
+counted in edges of the domain's own clock, from the assertion.
+
+.. list-table:: ``rst_core_n``, in ``clk_core`` edges
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Term
+     - Edges
+     - Reason
+   * - reset synchronizer
+     - 0
+     - its output is asserted asynchronously, and ``key_ready`` falls at once
+   * - first distribution stage
+     - 2
+     - it samples an asynchronous change, so it may resolve only at the second
+       edge
+   * - second distribution stage
+     - 1
+     - equal depth to every partition and to the top's core logic
+   * - first synchronous reset edge
+     - 1
+     - resets every core register. The gated flops reset on the same edge,
+       because the forced enable passes the gate's latch in the low phase
+       before it
+   * - handshakes
+     - 0
+     - the core's request synchronizer and its edge register carry no reset and
+       follow the request throughout. ``core_down`` stays 1 for at least the
+       128 clearing cycles after release, which covers every crossing to
+       ``clk_reg``
+   * - total needed
+     - 4
+     -
+
+.. list-table:: ``rst_reg_n``, in ``clk_reg`` edges
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Term
+     - Edges
+     - Reason
+   * - reset synchronizer
+     - 0
+     - its output is asserted asynchronously, and ``reg_ack`` falls at once
+   * - reset register
+     - 2
+     - it samples an asynchronous change, so it may resolve only at the second
+       edge
+   * - first synchronous reset edge
+     - 1
+     - resets the register logic and the swap request
+   * - swap handshake
+     - 3
+     - the core's acknowledge falls within 4 ``clk_core`` edges of the request
+       (3.8 ns, less than one ``clk_reg`` cycle) and returns through the
+       two-flop acknowledge synchronizer, which may need one edge more
+   * - total needed
+     - 6
+     -
+
+The specification's minimum lengths are:
+
+* ``rst_core_n`` low for at least 16 ``clk_core`` cycles, 12 more than needed
+* ``rst_reg_n`` low for at least 8 ``clk_reg`` cycles, 2 more than needed
+
+The register-side length also covers a swap request that was raised just before
+the reset. Such a request is high for at least one ``clk_reg`` cycle (4.2
+``clk_core`` cycles), which the core's synchronizer always catches, so the core
+may start a pass. ``pass_running`` then reaches the register side within 4
+``clk_reg`` edges of the request, before the reset ends, and RECOVER waits for
+that pass. At power-on the core's request synchronizer may still be
+unknown when ``rst_core_n`` is released. This is harmless, because the core
+ignores requests while ``core_down`` is 1.
+
+
+Clock-domain crossings
+======================
+
+All crossings are between ``clk_core`` and ``clk_reg`` in the top. Every
+crossing path and both asynchronous reset paths to the ports are bounded by
+``set_max_delay`` of one ``clk_core`` period (0.943 ns), with the hold check
+removed, and none is declared false. The synchronizer flops carry no reset, so
+they keep sampling through a reset of either domain.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 20 16 14 50
+
+   * - Signal
+     - Direction
+     - Stages
+     - Use
+   * - swap request
+     - reg to core
+     - 2
+     - level of the four-phase handshake
+   * - swap acknowledge
+     - core to reg
+     - 2
+     - the core's acknowledge follows its synchronized request
+   * - completion toggle
+     - core to reg
+     - 3
+     - flips when a result record is written
+   * - result record
+     - core to reg
+     - none
+     - ``{E[47:0], errors[7:0]}``, held stable and captured on a toggle edge
+   * - ``core_down``
+     - core to reg
+     - 2
+     - core in reset or clearing
+   * - ``pass_running``
+     - core to reg
+     - 2
+     - a pass is in progress
+
+Swap handshake
+--------------
+
+A ``SWAP`` write that the register side accepts sets ``BUSY`` and raises the
+request. The request stays high until the synchronized acknowledge is seen. The
+core acts on a rising edge of its synchronized request. Its edge register follows
+the synchronized request also during reset and clearing, so a request that was
+high through a core reset is not taken as new. The core starts a pass only when
+it is idle and not in reset or clearing, and otherwise ignores the request.
+
+A full handshake takes at most 9 ``clk_reg`` cycles. A pass takes more
+than 528 ``clk_core`` cycles (about 125 ``clk_reg`` cycles), and ``core_down``
+stays high for more than 128 ``clk_core`` cycles (about 30 ``clk_reg`` cycles),
+during which every ``SWAP`` write is refused. The handshake is therefore idle
+again before the register side can accept the next ``SWAP``.
+
+Completion
+----------
+
+At the end of a pass the core writes ``{E[47:0], errors[7:0]}`` into the hold
+register and flips the completion toggle on the same edge. The record's paths to
+``clk_reg`` are bounded to one ``clk_core`` period, so the record has settled
+long before the toggle has passed its three synchronizer stages. The hold
+register has no reset, so it is stable through a core reset, and it is not
+written again until the next pass ends, more than 528 cycles later.
+``pass_running`` is 1 from the accepted swap until the toggle flips, and falls on
+the same edge.
+
+On a toggle edge seen with ``core_down`` synchronized low and outside RECOVER,
+the register side captures the record. It loads the estimate, adds the error
+count to its parity count, sets the parity flag if the count is not zero, clears
+``BUSY`` and sets ``VALID``. The register side's edge register follows the
+synchronized toggle in every state, so an edge is seen once and only once.
+
+Core reset and ``core_down``
+----------------------------
+
+``core_down`` is a ``clk_core`` register that is set by the reset, on the same
+edge at which the reset returns the toggle to 0, and stays 1 until every
+partition is done clearing. Its synchronizer has one stage fewer than the
+toggle's, so the register side sees ``core_down`` no later than the toggle edge
+that the reset causes, even with one cycle of synchronizer uncertainty. While
+``core_down`` is synchronized high the register side ignores toggle edges. If
+``BUSY`` is 1 it clears ``BUSY``, sets ``ABORTED`` and keeps the last estimate.
+A core reset therefore never looks like a finished pass.
+
+RECOVER
+-------
+
+After a register-side reset the register side cannot know whether the core is in
+the middle of a pass. It enters RECOVER, in which ``BUSY`` reads 1, ``SWAP``
+writes are refused and toggle edges are ignored. RECOVER ends at the third
+consecutive ``clk_reg`` edge at which both ``pass_running`` and ``core_down``
+are synchronized low, whichever of them fell last, and ``BUSY`` clears on that
+edge. The three edges cover the toggle's extra stage and one cycle of
+synchronizer uncertainty, so the toggle edge of a pass that was running during
+the reset has been absorbed before RECOVER ends. The old pass's estimate can
+never be returned for the next swap.
+
+
+Scan
+====
+
+The design is full scan, and the flow inserts the chains. The RTL declares the
+scan ports and ties ``scan_out`` to 0. Chains hold at most 1,000 flops and never
+mix clocks, and ``clk_reg`` flops are in a chain of their own. Each partition has
+4 chains on its own ports (``scan_in[3:0]``, ``scan_out[3:0]``). The top has 5
+chains of its own, one of them for the ``clk_reg`` flops, so the slice has 37
+chains. The top's ports carry the 32 partition chains followed by the top's own
+chains.
+
+.. list-table:: Flops outside the chains
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Flops
+     - Count
+     - Reason
+   * - both stages of the core and register reset synchronizers
+     - 4
+     - they need asynchronous set and reset, and ``DFFASRHQNx1`` has no scan
+       form
+   * - first stage of each data synchronizer (request on the core side,
+       acknowledge, toggle, ``core_down`` and ``pass_running`` on the register
+       side)
+     - 5
+     - it samples the other clock domain, so its captured value cannot be
+       predicted in test
+
+The macros are not in the chains. Clock gates are transparent in shift through
+``SE``.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is about 104 um wide and 96 um high. Its eight macros stand along
+the north edge in four face-to-face pairs, ``A[b]`` mirrored and ``B[b]``
+unmirrored, because every macro pin is on one edge on M4. The bank's
+read-max-write loop and forwarding register sit in the 8 um channel between the
+two macros of the pair, and the pairs abut back to back.
+
+.. list-table:: Partition sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - macro
+     - 8.36 x 33.6 um
+   * - macro row
+     - 4 x (2 x 8.36 + 8) = 98.88 um
+   * - width
+     - 98.88 um plus about 2.5 um at each side for the boundary cells and the
+       M4 pin access of the key and hash pins, 104 um
+   * - macro area
+     - 8 x 8.36 x 33.6 = 2,247 um^2
+   * - height H
+     - (standard-cell area + 2,247 um^2) / (0.54 x 104 um), from the first
+       synthesis plus the taps and buffers of the first placement
+   * - planned H
+     - 96 um, a core area of 9,984 um^2 with a budget of 3,144 um^2 for
+       standard cells at 54%
+   * - FIFO band
+     - 8 FIFOs x 16 entries x 17 bits = 2,176 flops, about 635 um^2 as
+       ``DFFHQNx1`` (0.29 um^2), a band about 12 um high across the partition
+       at 54%
+
+Utilization counts standard cells (taps and buffers included, fill and decap
+excluded) plus macros over the core area, and the routed partition must reach
+54%. The FIFOs and arbiters lie in a band just south of the macro row, because
+an 8 um channel cannot hold them. The two mixers run west to east through the
+middle, and the merge reader and control lie along the south edge.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - west, M4
+     - ``key_valid``, ``key_data``, ``epoch_swap``, ``key_ready``
+   * - east, M4
+     - ``hash_valid``, ``hash_data``
+   * - south
+     - ``clk_core`` (middle), ``rst_n``, ``merge_start``, ``merge_valid``,
+       ``merge_data``, ``drained``, ``init_done``, scan ports
+
+Slice
+-----
+
+The slice is 462 um wide and 206 um high (aspect ratio 2.24). The partitions
+form four columns and two rows. Partition ``p`` sits in column ``p / 2`` and row
+``p % 2``. The north row is placed R0 and the south row MX, so both rows face the
+centre channel with their merge and clock pins and keep their key pins west and
+hash pins east.
+
+.. list-table:: Slice sizes
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Derivation
+   * - width
+     - 8 (west strip) + 4 x 104 + 3 x 10 (column channels) + 8 (east strip)
+       = 462 um
+   * - height
+     - 2 + 96 + 10 (centre channel) + 96 + 2 = 206 um, with 2 um at the north
+       and south edges for the port pins
+   * - west strip
+     - 8 x 202 um holds the 1,040 ingress flops and 16 ready flops, about
+       310 um^2 as ``DFFHQNx1``, with room for the input and hold buffers. The
+       east strip holds the 1,040 egress flops likewise
+   * - bus tracks
+     - each partition takes 130 key wires and gives 130 hash wires (2 x 65).
+       Over a partition row, the keys for the partitions further east and the
+       hashes from those further west add to 3 x 130 = 390 wires at any column,
+       against 96 / 0.064 = 1,500 M6 tracks (26%)
+
+The merge and estimate units lie in the centre channel near the middle, and the
+register port in the north end of the centre column channel. Both wide buses run
+over the partitions on M6 with repeaters in the column channels only. Every
+channel is 10 um, within the required 12 um.
+
+Layers and power grid
+---------------------
+
+.. list-table:: Layers and IR drop
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Partition
+     - Slice
+   * - signal routing
+     - M1 to M5
+     - M1 to M7
+   * - power
+     - M1 and M2 rails, M3 and M5 straps, pins on M5
+     - M8 and M9 straps, stacked vias to the partitions' M5
+   * - static IR drop limit
+     - 2.0%
+     - 1.0%
+   * - macro power
+     - 1.8 mW for each of the 8 macros (14.4 mW)
+     - taken from the partitions' own runs
+
+The drops of the two levels add, so the limits share the required 3% per rail
+between them.
+
+
+Vt use
+======
+
+Flops, clock gates and the clock tree use LVT. SLVT is used only for
+combinational cells on paths that need it, at most 25% of the cells at each
+level. RVT may be used for hold buffers and logic with ample slack. No
+sequential cell is SLVT, so the kit update removes none of the design's flops.
+
+
+Kit update and ECO
+==================
+
+A kit update arrives after the routed freeze. A build script derives the updated
+views from the installed kit:
+
+* Liberty and LEF without AOI and OAI cells of three or more input groups (for
+  example ``AOI211``, ``AOI221``, ``OAI333``), without ``XOR2xp5`` and
+  ``XNOR2xp5``, and without SLVT sequential cells
+* layer RC and extraction rules with 12% more capacitance per unit length on M1
+  to M4
+
+The ECO script works on each level's frozen routed database. It replaces every
+banned instance, repairs timing with the new capacitance and routes
+incrementally. The partition outline, pins and macros stay as frozen, and at
+least 85% of the frozen standard-cell instances must keep their cell and
+location. The frozen design's RTL and scripts stay as they are. Each level's
+ECO has its own sign-off configuration with the same limits and a table of the
+frozen figures.
+
+To keep the ECO within 85%, the share of the banned cell classes is measured in
+every netlist from the first synthesis on and is held near 10% or below. The
+carry-save trees on ``FAx1`` and ``HAxp5`` serve this, since mapped as XOR pairs
+they would be about 27% of the partition in XOR-type cells.
