@@ -8,4 +8,4 @@ localparam BANKS = 4;
 
 // Update queues
 localparam FIFO_DEPTH = 16;
-localparam READY_RESERVE = 10;
+localparam READY_RESERVE = 11;
