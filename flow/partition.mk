@@ -115,3 +115,10 @@ partition-checks: $(PARTITION_BUILD)/4_3_repair_timing.odb
 partition-early: $(PARTITION_BUILD)/4_3_repair_timing.odb
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_BUILD)/4_1_global_place.def \
 		--out $(PARTITION_BUILD)/signoff_early
+
+# Gate after global placement: constraints, endpoints, macros and supplies
+.PHONY: partition-gate
+partition-gate: $(PARTITION_BUILD)/3_3_scan_stitch.odb
+	@mkdir -p $(PARTITION_LOGS)
+	@GATE_DATABASE=$< $(call layout,$(PARTITION_FLOW)/gate.tcl,$(PARTITION_LOGS)/gate.log)
+	@grep "^PASS" $(PARTITION_LOGS)/gate.log
