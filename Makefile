@@ -2,11 +2,11 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 8
 
 include tools/tools.mk
--include flow/partition.mk
--include flow/slice.mk
+include flow/partition.mk
+include flow/slice.mk
+include tools/eqcheck.mk
 
 .PHONY: all
 all: partition slice
