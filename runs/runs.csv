@@ -1,0 +1,11 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+r00,0d8f860,hll_partition,synthesis L=1,,,,,,3576.5,9750,lane-count study (first synthesis)
+r00,0d8f860,hll_partition,synthesis L=2,,,,,,4654.5,16428,lane-count study (first synthesis)
+r00,0d8f860,hll_partition,synthesis L=3,,,,,,5737.1,23355,lane-count study (first synthesis)
+r00,0d8f860,hll_slice,synthesis L=1,,,,,,1653.7,14074,lane-count study; partitions as black boxes
+r00,0d8f860,hll_slice,synthesis L=2,,,,,,2005.8,16200,lane-count study; partitions as black boxes
+r00,0d8f860,hll_slice,synthesis L=3,,,,,,2362.6,18300,lane-count study; partitions as black boxes
+r01,0d8f860,hll_partition,synthesis,,,,,,4658.5,16414,3761 registers; banned-class share 4.0%
+r01,0d8f860,hll_partition,placement,+21.8,0,not timed before the clock tree,3 (estimate),,5186,20298,"utilization 53%; 1,952 taps; SLVT 8.9%; ideal clock"
+r01,0d8f860,hll_slice,synthesis,,,,,,,15167,3313 registers; partitions as black boxes
+r01,0d8f860,hll_slice,placement,+42.0,0,+1.4 (ideal clock),,,,25986,"4,276 taps; 3,156 bus repeaters; ideal clock; partition views from r01 placement"
