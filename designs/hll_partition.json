@@ -32,7 +32,15 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "hll_slice_tb",
+    "files": ["rtl/hll_bias_rom.v", "rtl/hll_core_reset.v", "rtl/hll_egress.v", "rtl/hll_estimate.v", "rtl/hll_estimate_divide_step.v", "rtl/hll_estimate_leading_zeros.v", "rtl/hll_estimate_ln_table.v", "rtl/hll_ingress.v", "rtl/hll_merge_unit.v", "rtl/hll_pass_control.v", "rtl/hll_register_port.v", "rtl/hll_reset_sync.v", "rtl/hll_slice.v", "rtl/hll_sync.v", "tb/hll_slice_tb.sv"],
+    "inc": ["rtl", "tb"],
+    "data": ["tests/cases", "model/bias_table.hex"],
+    "instance": "dut.u_partition_0",
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=hotspot", "+test=epochs", "+test=swap_traffic", "+test=refused", "+test=parity +corrupt_ns=1000", "+test=estimate", "+test=reset_alone +seed=1", "+test=reset_alone +seed=2", "+test=reset_phases", "+test=reset_crossing"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/hll_model.py",
   "macros": [

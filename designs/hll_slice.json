@@ -58,7 +58,15 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hll_slice_tb",
+    "files": ["tb/hll_slice_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases", "model/bias_table.hex"],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=hotspot", "+test=epochs", "+test=swap_traffic", "+test=refused", "+test=parity +corrupt_ns=1000", "+test=estimate", "+test=reset_alone +seed=1", "+test=reset_alone +seed=2", "+test=reset_phases", "+test=reset_crossing"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/hll_model.py",
   "macros": [
