@@ -406,7 +406,7 @@ and the RTL. The constants are:
      - i = 0 to 63
      - signed 16-bit bias correction, generated
    * - LC limit
-     - 3,100
+     - 7,000
      - linear counting threshold
 
 Raw estimate
@@ -442,9 +442,66 @@ Selection
 
 The 48-bit unsigned estimate E is:
 
-1. LC, when V > 0 and LC <= 3,100.
+1. LC, when V > 0 and LC <= 7,000.
 2. Otherwise, when E_raw < 32,768, max(E_raw - BIAS[E_raw >> 9], 0).
 3. Otherwise E_raw.
+
+The limit of 7,000 is well above the 3,100 that is usual for 4,096 registers,
+because each bias entry covers 512 values of E_raw and the bias falls steeply
+between E_raw of 3,000 and 5,000 (from 2,590 to 1,538). With the limit at 3,100
+the corrected estimate jumps by up to about 420 at a bin edge, and the model
+showed an RMS error of 3.4% at 3,750 keys. Linear counting is as accurate as
+the raw estimate up to about 10,000 keys, so it is used up to 7,000.
+
+Estimate error
+--------------
+
+``model/error_report.py`` hashes distinct keys with fmix64, builds the merged
+sketch and forms the estimate with the arithmetic above. The table gives the
+figures of its run with the limit of 7,000, over 32 key streams. The standard
+error for 4,096 registers is 1.04 / 64 = 1.62%.
+
+.. list-table:: Estimate error of the reference model
+   :header-rows: 1
+
+   * - Distinct keys
+     - Path
+     - Mean error
+     - RMS error
+   * - 10
+     - linear
+     - -0.31%
+     - 1.77%
+   * - 1,000
+     - linear
+     - -0.08%
+     - 0.97%
+   * - 4,500
+     - linear
+     - 0.48%
+     - 1.51%
+   * - 10,000
+     - bias
+     - -0.07%
+     - 1.44%
+   * - 100,000
+     - raw
+     - 0.08%
+     - 1.38%
+   * - 1,000,000
+     - raw
+     - -0.11%
+     - 1.32%
+   * - 10,000,000
+     - raw
+     - -0.11%
+     - 1.50%
+   * - 100,000,000
+     - raw
+     - 0.95%
+     - 1.74%
+
+No keys give an estimate of exactly 0.
 
 Bias table
 ----------

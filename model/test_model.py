@@ -244,8 +244,9 @@ def test_bias_never_makes_estimate_negative():
 
 def test_linear_count_threshold_selection():
     zacc = 1 << 75
-    assert hm.select(5000, 3100, 10, None) == 3100
-    assert hm.select(50000, 3101, 10, None) == 50000
+    limit = hm.LC_THRESHOLD
+    assert hm.select(50000, limit, 10, None) == limit
+    assert hm.select(50000, limit + 1, 10, None) == 50000
     assert hm.estimate(zacc, 4096) == 0
 
 

@@ -15,7 +15,7 @@ module hll_estimate (
   localparam STAGES       = 9;
   localparam [23:0] K     = 24'd12098219;
   localparam [19:0] LN2   = 20'd726817;
-  localparam [15:0] LC_LIMIT = 16'd3100;
+  localparam [15:0] LC_LIMIT = 16'd7000;
 
   // Every stage reads registers that stay constant until the next pass, so
   // the stages below need no copies of the divisor or the count inputs.

@@ -85,7 +85,9 @@ def estimate_vectors(draw):
     vectors.append(histogram_vector([4096] + [0] * 63))
 
     # Every count of zero registers near the linear counting threshold
-    for v in range(1850, 2000):
+    threshold_v = min(v for v in range(1, hll_model.REGISTERS + 1)
+                      if hll_model.linear_count(v) <= hll_model.LC_THRESHOLD)
+    for v in range(threshold_v - 75, threshold_v + 75):
         rest = hll_model.REGISTERS - v
         histogram = [0] * 64
         histogram[0] = v

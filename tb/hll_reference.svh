@@ -7,7 +7,7 @@ localparam logic [63:0] MIX_2_INVERSE = 64'h9cb4_b2f8_1293_37db;
 
 localparam longint ESTIMATE_K = 12098219;
 localparam int LN2_FIXED = 726817;
-localparam int LC_THRESHOLD = 3100;
+localparam int LC_THRESHOLD = 7000;
 localparam longint BIAS_LIMIT = 32768;
 localparam logic [47:0] ESTIMATE_MAX = 48'hffff_ffff_ffff;
 
