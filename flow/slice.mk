@@ -126,3 +126,14 @@ slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_RESULTS)/4_grid.odb
 slice-place: $(SLICE_RESULTS)/7_place.odb
 slice-picture: $(SLICE_BUILD)/hll_slice_placed.png
+
+# Small picture of the placed slice for the README
+.PHONY: doc-picture
+doc-picture: $(SLICE_RESULTS)/7_place.odb scripts/layout_picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen \
+	LEF_FILES='$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_PARTITION_LEF)' \
+	DEF_FILE=$(SLICE_RESULTS)/7_place.def \
+	IMAGE_FILE=doc/images/hll_slice_placed.png IMAGE_WIDTH=900 \
+	openroad -exit -no_init scripts/layout_picture.tcl > $(SLICE_LOGS)/doc_picture.log 2>&1 \
+		|| { tail -5 $(SLICE_LOGS)/doc_picture.log; exit 1; }
