@@ -452,9 +452,12 @@ which the swap marker enters S0, and later, belong to the new epoch. The
 estimate counts the distinct keys of the closed epoch, that is the keys accepted
 from the previous marker's edge, or from the end of the core reset, up to the
 edge before this marker. Key acceptance never stops for a swap. The marker's
-edge is not visible at the ports, because the request crosses clocks. A
-testbench that checks estimates bit-exactly takes the edge from the S0 marker
-register in the ingress strip, or keeps ``key_valid`` low around the swap.
+edge is not visible at the ports, because the request crosses clocks. To check
+estimates bit-exactly from the ports, you can keep ``key_valid`` low around the
+swap, or, from raising ``reg_req`` until 40 ``clk_core`` cycles after
+``reg_ack``, offer on each lane only keys that it has already had accepted in
+the closing epoch, and send them again once that window has passed. Either
+way the epoch of every distinct key is known whatever the marker's edge.
 
 ``BUSY`` clears after the old-epoch updates have drained, the merge and estimate
 have run (specification, section *Pass timing*), and the result has crossed
