@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/partition.mk
 include flow/slice.mk
 include tools/eqcheck.mk
+include tools/simulation.mk
 
 .PHONY: all
 all: partition slice
