@@ -55,12 +55,17 @@ step partition_equivalence make BUILD="$BUILD" TOOL_THREADS="$THREADS" \
 # Floorplan and scan targets on the placed partition
 step partition_floorplan make BUILD="$BUILD" TOOL_THREADS="$THREADS" partition-checks
 
+# Scan shift through the partition's chains, and reset from unknown values
+step partition_scan_shift make BUILD="$BUILD" TOOL_THREADS="$THREADS" scan-shift-partition
+step partition_reset make BUILD="$BUILD" TOOL_THREADS="$THREADS" reset-sim-partition
+
 # Constraints and taps before routing, on every level
 step early_partition signoff_step signoff/hll_partition.toml \
     --early "$BUILD/hll_partition/3_3_scan_stitch.def" --out "$SIGNOFF_OUT/early_partition"
 step slice_synthesis make BUILD="$BUILD" TOOL_THREADS="$THREADS" slice-synth
 step early_slice signoff_step signoff/hll_slice.toml \
     --early "$BUILD/hll_slice/synth/hll_slice.v" --out "$SIGNOFF_OUT/early_slice"
+step slice_reset make BUILD="$BUILD" TOOL_THREADS="$THREADS" reset-sim-slice
 
 # Summary
 for name in "${failures[@]}"; do
