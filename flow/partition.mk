@@ -72,38 +72,82 @@ $(eval $(call layout_stage,3_1_scan_swap,scan_swap.tcl,$(PARTITION_BUILD)/2_floo
 $(eval $(call layout_stage,3_2_global_place,global_place.tcl,$(PARTITION_BUILD)/3_1_scan_swap.odb,$(PARTITION_BUILD)/3_2_global_place.odb))
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch.tcl,$(PARTITION_BUILD)/3_2_global_place.odb,$(PARTITION_BUILD)/3_3_scan_stitch.odb))
 $(eval $(call layout_stage,4_place,place.tcl,$(PARTITION_BUILD)/3_3_scan_stitch.odb,$(PARTITION_BUILD)/4_3_repair_timing.odb))
+$(eval $(call layout_stage,5_1_clock_tree,clock_tree.tcl,$(PARTITION_BUILD)/4_3_repair_timing.odb,$(PARTITION_BUILD)/5_1_clock_tree.odb))
+$(eval $(call layout_stage,5_2_repair_timing,repair_timing.tcl,$(PARTITION_BUILD)/5_1_clock_tree.odb,$(PARTITION_BUILD)/5_2_repair_timing.odb))
+$(eval $(call layout_stage,6_1_global_route,global_route.tcl,$(PARTITION_BUILD)/5_2_repair_timing.odb,$(PARTITION_BUILD)/6_1_global_route.odb))
+$(eval $(call layout_stage,6_2_detailed_route,detailed_route.tcl,$(PARTITION_BUILD)/6_1_global_route.odb,$(PARTITION_BUILD)/6_2_detailed_route.odb))
 
-# Views for the slice, one session a corner, from the placed database for now
+# Fill and the final database, DEF, netlist and parasitics
+PARTITION_FINAL := $(PARTITION_BUILD)/final
+$(eval $(call layout_stage,6_3_final,final.tcl,$(PARTITION_BUILD)/6_2_detailed_route.odb,$(PARTITION_FINAL)/$(PARTITION).def))
+
+# GDS: the routed DEF merged with the kit's cells. The register file macro has
+# no layout and stays an empty cell.
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_EMPTY_CELLS := fakeregfile_.*
+$(eval $(call input_hash,$(PARTITION_BUILD)/hash/7_gds,\
+	$(PARTITION_FINAL)/$(PARTITION).def $(PARTITION_FLOW)/stream_gds.py,\
+	$(PARTITION_LEF) $(KIT_GDS) $(PARTITION_EMPTY_CELLS)))
+$(PARTITION_FINAL)/$(PARTITION).gds: $(PARTITION_BUILD)/hash/7_gds
+	@echo "partition: GDS"
+	@klayout -zz -r $(PARTITION_FLOW)/stream_gds.py -rd design=$(PARTITION) \
+		-rd def_file=$(PARTITION_FINAL)/$(PARTITION).def -rd lef_files='$(PARTITION_LEF)' \
+		-rd gds_files='$(KIT_GDS)' -rd empty_cells='$(PARTITION_EMPTY_CELLS)' \
+		-rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd gds_file=$@ \
+		> $(PARTITION_LOGS)/7_gds.log 2>&1 || { tail -20 $(PARTITION_LOGS)/7_gds.log; exit 1; }
+	@tail -1 $(PARTITION_LOGS)/7_gds.log
+
+# Views for the slice, one session a corner, from the routed database and its
+# extracted parasitics. With PARTITION_VIEW_SPEF empty, wires are estimated
+# from the placement.
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
-PARTITION_VIEW_SOURCE ?= $(PARTITION_BUILD)/4_3_repair_timing.odb
+PARTITION_VIEW_SOURCE ?= $(PARTITION_BUILD)/6_3_fill.odb
+PARTITION_VIEW_SPEF ?= $(PARTITION_FINAL)/$(PARTITION).spef
+$(PARTITION_BUILD)/6_3_fill.odb $(PARTITION_FINAL)/$(PARTITION).spef: $(PARTITION_FINAL)/$(PARTITION).def
 define view_corner
-$$(eval $$(call input_hash,$(PARTITION_BUILD)/hash/5_views_$(1),$(PARTITION_VIEW_SOURCE) $(PARTITION_FLOW)/views.tcl $(PARTITION_COMMON)))
-$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_BUILD)/hash/5_views_$(1)
+$$(eval $$(call input_hash,$(PARTITION_BUILD)/hash/8_views_$(1),$(PARTITION_VIEW_SOURCE) $(PARTITION_VIEW_SPEF) $(PARTITION_FLOW)/views.tcl $(PARTITION_COMMON)))
+$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_BUILD)/hash/8_views_$(1)
 	@echo "partition: views at $(1)"
 	@mkdir -p $(PARTITION_VIEWS)
-	@VIEW_CORNER=$(1) VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) $$(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_LOGS)/5_views_$(1).log)
+	@VIEW_CORNER=$(1) VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_SPEF=$(PARTITION_VIEW_SPEF) \
+		$$(call layout,$(PARTITION_FLOW)/views.tcl,$(PARTITION_LOGS)/8_views_$(1).log)
+	@cat $(PARTITION_REPORTS)/insertion_delay_$(1).rpt
 endef
 $(foreach corner,SS FF TT,$(eval $(call view_corner,$(corner))))
 $(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_VIEWS)/$(PARTITION)_SS.lib
 
-# Picture of the placement
+# Clock insertion delay at the registers, the sink delay of the slice's tree
+PARTITION_INSERTION := $(PARTITION_VIEWS)/$(PARTITION)_insertion_delay.rpt
+$(PARTITION_INSERTION): $(foreach corner,SS FF TT,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+	@cat $(foreach corner,SS FF TT,$(PARTITION_REPORTS)/insertion_delay_$(corner).rpt) > $@
+
+# Pictures of the placement and the routed partition
 $(PARTITION_BUILD)/4_place.png: $(PARTITION_BUILD)/4_3_repair_timing.odb
 	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(PARTITION_LEF)' DEF_FILE=$(PARTITION_BUILD)/4_3_repair_timing.def IMAGE_FILE=$@ \
 		openroad -exit scripts/layout_picture.tcl > $(PARTITION_LOGS)/picture.log 2>&1 || tail -5 $(PARTITION_LOGS)/picture.log
+$(PARTITION_BUILD)/6_final.png: $(PARTITION_FINAL)/$(PARTITION).def
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(PARTITION_LEF)' DEF_FILE=$< IMAGE_FILE=$@ \
+		openroad -exit scripts/layout_picture.tcl > $(PARTITION_LOGS)/picture_final.log 2>&1 || tail -5 $(PARTITION_LOGS)/picture_final.log
 
-.PHONY: partition partition-synth partition-floorplan partition-scan partition-place partition-views \
-	partition-early partition-checks partition-picture FORCE
+.PHONY: partition partition-synth partition-floorplan partition-scan partition-place partition-cts \
+	partition-route partition-final partition-gds partition-views partition-early partition-checks \
+	partition-picture FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
 
-partition: partition-place partition-views partition-checks
+partition: partition-gds partition-views partition-checks
 partition-synth: $(PARTITION_NETLIST)
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-scan: $(PARTITION_BUILD)/3_3_scan_stitch.odb
 partition-place: $(PARTITION_BUILD)/4_3_repair_timing.odb
-partition-views: $(foreach corner,SS FF TT,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(PARTITION_VIEWS)/$(PARTITION).lef
-partition-picture: $(PARTITION_BUILD)/4_place.png
+partition-cts: $(PARTITION_BUILD)/5_2_repair_timing.odb
+partition-route: $(PARTITION_BUILD)/6_2_detailed_route.odb
+partition-final: $(PARTITION_FINAL)/$(PARTITION).def
+partition-gds: $(PARTITION_FINAL)/$(PARTITION).gds
+partition-views: $(foreach corner,SS FF TT,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) $(PARTITION_VIEWS)/$(PARTITION).lef \
+	$(PARTITION_INSERTION)
+partition-picture: $(PARTITION_BUILD)/4_place.png $(PARTITION_BUILD)/6_final.png
 
 # Project checks on the netlist and the placed partition
 partition-checks: $(PARTITION_BUILD)/4_3_repair_timing.odb

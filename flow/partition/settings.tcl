@@ -77,6 +77,25 @@ array set scan_twin {
 set place_density  0.62
 set place_padding  1
 
+# Clock tree in LVT. Its wires are estimated on M5, where the trunks are
+# routed, because the platform's clock wire value has 2.7 times M5's resistance.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+
+# Repair after the tree, at both corners. Hold is padded to 10 ps, because
+# flat timing at the slice reads hold inside a block up to 6 ps worse than the
+# block alone, and the macros' 50 ps hold comes from a typical view only.
+set timing_corners     {slow SS fast FF}
+set setup_margin       5
+set hold_margin        10
+
+# Fill: the filler next to a cell must share its threshold implant
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Open a saved stage at the slow corner with the constraints
 proc load_stage {database} {
     foreach lib [corner_libs SS] {
@@ -96,21 +115,76 @@ proc report_stage {name} {
     puts "== $name"
     report_worst_slack -max -digits 1
     report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
     report_design_area
     report_checks -path_delay max -group_path_count 10 -format end > $::build/reports/$name.ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $::build/reports/$name.paths.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $::build/reports/$name.hold.rpt
     report_design_area > $::build/reports/$name.area.rpt
 
-    # Threshold mix of the logic cells; taps and macros are left out
+    # Threshold mix of the logic cells; taps, fillers and macros are left out
     set count {}
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
         dict incr count [lindex [split [$master getName] _] end]
         incr cells
     }
     dict for {vt number} $count {
         puts [format "cells %-2s %6d %5.1f%%" $vt $number [expr {100.0 * $number / $cells}]]
     }
+}
+
+# Open a saved stage at the slow and fast corners, with the clocks propagated
+proc load_corners {database} {
+    define_corners {*}[dict keys $::timing_corners]
+    dict for {corner kit_corner} $::timing_corners {
+        foreach lib [corner_libs $kit_corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_thread_count $::env(PNR_THREADS)
+}
+
+# Clock latency at the flops and at the macros' clock pins, at one corner
+proc clock_latency {{corner ""}} {
+    set options {}
+    if {$corner ne ""} {
+        set options [list -scene $corner]
+    }
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master"] -filter "name =~ *clk"]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell ne $::macro_master && ![string match ICG* $cell]} {
+            lappend pins $pin
+        }
+    }
+    set found {flops {} macros {}}
+    foreach pin $pins {
+        set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master ? "macros" : "flops"}]
+        set text [sta::redirect_string_begin; report_arrival {*}$options -digits 3 $pin; sta::redirect_string_end]
+        if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            dict lappend found $kind [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
+}
+
+# Print minimum, maximum and mean of a list of latencies
+proc latency_line {name values} {
+    if {![llength $values]} {
+        return [format "%-8s none" $name]
+    }
+    set sum [tcl::mathop::+ {*}$values]
+    format "%-8s %5d %8.1f %8.1f %8.1f" $name [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]
 }
