@@ -166,3 +166,12 @@ partition-gate: $(PARTITION_BUILD)/3_3_scan_stitch.odb
 	@mkdir -p $(PARTITION_LOGS)
 	@GATE_DATABASE=$< $(call layout,$(PARTITION_FLOW)/gate.tcl,$(PARTITION_LOGS)/gate.log)
 	@grep "^PASS" $(PARTITION_LOGS)/gate.log
+
+# Small picture of the routed partition for the documents
+.PHONY: doc-picture-partition
+doc-picture-partition: $(PARTITION_FINAL)/$(PARTITION).def scripts/layout_picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(PARTITION_LEF)' DEF_FILE=$< \
+		IMAGE_FILE=doc/images/hll_partition_routed.png IMAGE_WIDTH=600 \
+		openroad -exit scripts/layout_picture.tcl > $(PARTITION_LOGS)/doc_picture.log 2>&1 \
+		|| { tail -5 $(PARTITION_LOGS)/doc_picture.log; exit 1; }

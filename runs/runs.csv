@@ -9,3 +9,6 @@ r01,0d8f860,hll_partition,synthesis,,,,,,4658.5,16414,3761 registers; banned-cla
 r01,0d8f860,hll_partition,placement,+21.8,0,not timed before the clock tree,3 (estimate),,5186,20298,"utilization 53%; 1,952 taps; SLVT 8.9%; ideal clock"
 r01,0d8f860,hll_slice,synthesis,,,,,,,15167,3313 registers; partitions as black boxes
 r01,0d8f860,hll_slice,placement,+42.0,0,+1.4 (ideal clock),,,,25986,"4,276 taps; 3,156 bus repeaters; ideal clock; partition views from r01 placement"
+r02,1496b62,hll_partition,clock tree (before repair),-8.1,-13.4,-28.2,,,,,162 leaf buffers
+r02,1496b62,hll_partition,global route,+0.3,0,+5.2,0,,,,after repair; 810 hold buffers in all
+r02,1496b62,hll_partition,routed (sign-off),+6.1,0,+3.8 (FF),0,0,2988,19306,utilization 53.8%; sign-off FAIL on mutants (83.3%) and record only
