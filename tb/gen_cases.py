@@ -175,9 +175,14 @@ def table_cases():
     for target_bin in range(5, 11):
         cases.append((None, target_bin))
 
+    # Bias table entries 0 to 4 are addressed only by E_raw[14:9] above the bias range
+    for entry in range(5):
+        cases.append((0, 64 + entry))
+
     words = [len(cases)]
     covered_ln = set()
     covered_bias = set()
+    covered_entries = set()
     for v, target_bin in cases:
         target = 512 * target_bin + 256
         if v is None:
@@ -189,16 +194,20 @@ def table_cases():
         registers = [0] * v + [1] * ones + [20] * (hll_model.REGISTERS - v - ones)
         zeros, zacc = hll_model.accumulate(registers)
         e_raw = hll_model.raw_estimate(zacc)
-        exponent = zeros.bit_length() - 1
-        ln_index = ((zeros << (12 - exponent)) - 4096) >> 6
-        covered_ln.add(ln_index)
-        covered_bias.add(e_raw >> 9)
+        if zeros > 0:
+            exponent = zeros.bit_length() - 1
+            covered_ln.add(((zeros << (12 - exponent)) - 4096) >> 6)
+        if e_raw < hll_model.BIAS_LIMIT:
+            covered_bias.add(e_raw >> 9)
+        covered_entries.add((e_raw >> 9) & 63)
         if e_raw >> 9 != target_bin:
             raise RuntimeError(f"V {v} with {ones} registers at rank 1 lands in bin {e_raw >> 9}, not {target_bin}")
         words += [v, ones, hll_model.estimate(zacc, zeros)]
     missing_ln = sorted(set(range(64)) - covered_ln)
     missing_bias = sorted(set(range(5, 64)) - covered_bias)
-    print(f"table cases: {len(cases)}, logarithm entries missed {missing_ln}, bias bins missed {missing_bias}")
+    missing_entries = sorted(set(range(64)) - covered_entries)
+    print(f"table cases: {len(cases)}, logarithm entries missed {missing_ln}, bias bins missed {missing_bias}, "
+          f"bias table entries not addressed {missing_entries}")
     return words
 
 

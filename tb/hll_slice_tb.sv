@@ -119,19 +119,6 @@ module hll_slice_tb;
       $display("ERROR %0.1f ns [%s]: %s", $realtime, test_name, message);
   endfunction
 
-  task automatic finish_run();
-    $display("FIGURE latency_cycles %0d", latency_max);
-    $display("%s: %0d passes and %0d keys checked", test_name, passes_checked, accepted_total);
-    if (error_count == 0) begin
-      $display("%s: done at %0.1f ns", test_name, $realtime);
-      $display("BENCH PASS");
-    end else begin
-      $display("%s: %0d errors", test_name, error_count);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endtask
-
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -912,6 +899,20 @@ module hll_slice_tb;
         break;
       end
     end
+  endtask
+
+  // End of run
+  task automatic finish_run();
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("%s: %0d passes and %0d keys checked", test_name, passes_checked, accepted_total);
+    if (error_count == 0) begin
+      $display("%s: done at %0.1f ns", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
   endtask
 
   `include "hll_slice_tests.svh"

@@ -22,6 +22,11 @@
     keys_per_cycle = $itor(accepted_total - start_accepted) / $itor(window_cycles);
     $display("%s: %0d keys accepted in %0d cycles", test_name, accepted_total - start_accepted, window_cycles);
 
+    // Check the rate against 0.9375 keys per lane and cycle
+    if (keys_per_cycle < 0.9375 * LANES)
+      fail($sformatf("%0.3f keys per cycle on uniform keys, at least %0.3f expected", keys_per_cycle,
+                     0.9375 * LANES));
+
     // Check the epoch that filled during the window
     set_all_lanes(LANE_IDLE);
     wait_quiet("workload drain");
