@@ -50,7 +50,7 @@ Testbench runs are named by their ``test`` plusarg.
      - serious
      - Clear each word on the edge after its read, from the registered read
        address.
-     - ``test=estimates``, on the RTL and on the netlist with the macro model
+     - ``test=estimate``, on the RTL and on the netlist with the macro model
    * - R4
      - ``key_ready`` came from a flop with a synchronous reset, so it stayed high
        for the distribution depth after ``rst_core_n`` fell, and the keys handed
@@ -59,7 +59,7 @@ Testbench runs are named by their ``test`` plusarg.
      - Each port is the AND of its register and the asynchronously asserted
        output of its domain's reset synchronizer, a path bounded by
        ``set_max_delay``.
-     - ``test=resets``, reset asserted in mid-traffic at every phase of a cycle
+     - ``test=reset_alone``, reset asserted in mid-traffic at every phase of a cycle
    * - R5
      - A core reset during a pass left the toggle as it was, so ``BUSY`` stayed
        set for ever. With the toggle at 1, its return to 0 read as a finished
@@ -79,7 +79,7 @@ Testbench runs are named by their ``test`` plusarg.
      - serious
      - The enable of every gate is forced on while its domain's reset is
        asserted, and the minimum reset lengths include the gate's enable.
-     - ``test=resets`` from random and all-ones start states, and the
+     - ``test=reset_alone`` from random and all-ones start states, and the
        four-state reset simulation
    * - R7
      - The lane count was chosen by comparing a synthesized cell count with the
@@ -148,7 +148,7 @@ Testbench runs are named by their ``test`` plusarg.
      - minor
      - At most 528 cycles from ``merge_start``, with the pipeline depths derived
        in the specification.
-     - ``test=estimates``
+     - ``test=estimate``
    * - R15
      - The slice limits gave a macro power, but only the partitions contain
        macros.
