@@ -8,6 +8,7 @@ include flow/partition.mk
 include flow/slice.mk
 include tools/eqcheck.mk
 include tools/simulation.mk
+include flow/flat.mk
 
 .PHONY: all
 all: partition slice

@@ -1,0 +1,91 @@
+# Flat timing of the slice
+
+FLAT_BUILD := $(abspath $(BUILD))/flat
+FLAT_SCRIPT := scripts/flat_timing.tcl
+FLAT_SDC := constraints/hll_slice/func.sdc
+FLAT_THREADS ?= 2
+FLAT_PARTITION_COUNT ?= 8
+FLAT_ALLOW_ESTIMATE ?= 0
+
+# Routed netlists and parasitics of each level, from the sign-off export when
+# it exists, else from the flow's final folder
+FLAT_PARTITION_BUILD := $(abspath $(BUILD))/hll_partition
+ifneq ($(wildcard $(FLAT_PARTITION_BUILD)/signoff_full/layout/final.v),)
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_BUILD)/signoff_full/layout/final.v
+flat_partition_spef = $(FLAT_PARTITION_BUILD)/signoff_full/parasitics/$(1).spef
+else
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_BUILD)/final/hll_partition.v
+flat_partition_spef = $(FLAT_PARTITION_BUILD)/final/hll_partition.spef
+endif
+
+FLAT_SLICE_BUILD := $(abspath $(BUILD))/hll_slice
+ifneq ($(wildcard $(FLAT_SLICE_BUILD)/signoff_full/layout/final.v),)
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_BUILD)/signoff_full/layout/final.v
+flat_slice_spef = $(FLAT_SLICE_BUILD)/signoff_full/parasitics/$(1).spef
+else ifneq ($(wildcard $(FLAT_SLICE_BUILD)/final/hll_slice.v),)
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_BUILD)/final/hll_slice.v
+flat_slice_spef = $(FLAT_SLICE_BUILD)/final/hll_slice.spef
+endif
+
+# Without a routed slice, its nets can be estimated from the latest placed
+# stage. The result is labelled as an estimate, and only FLAT_ALLOW_ESTIMATE=1
+# lets it pass.
+FLAT_ESTIMATE := $(if $(FLAT_SLICE_NETLIST),0,1)
+FLAT_ESTIMATE_DB ?= $(lastword $(shell ls $(FLAT_SLICE_BUILD)/layout/*.odb 2>/dev/null | sort -V))
+ifeq ($(FLAT_ESTIMATE),1)
+FLAT_SLICE_NETLIST := $(FLAT_BUILD)/estimate/hll_slice.v
+flat_slice_spef = $(FLAT_BUILD)/estimate/hll_slice.spef
+endif
+
+# Kit views of a corner. The clock gates' clock arcs carry a condition on the
+# enable, so that OpenSTA leaves a gate's registers untimed once the enable is
+# held at 1. The sequential views are timed from copies without it.
+FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_sequential = $(foreach vt,LVT RVT SLVT,$(FLAT_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+flat_liberty = $(call flat_sequential,$(1)) $(foreach vt,LVT RVT SLVT, \
+	$(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(FLAT_LIB_DIR)/fakeregfile_128x64.lib
+
+$(FLAT_BUILD)/liberty/%.lib: $(FLAT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+# Setup at the slow corner, hold at both
+FLAT_CORNERS := SS FF
+flat_checks_SS := setup hold
+flat_checks_FF := hold
+
+flat_env = FLAT_STEP=$(1) FLAT_CORNER=$(2) FLAT_CHECKS='$(flat_checks_$(2))' \
+	FLAT_REPORT_DIR=$(FLAT_BUILD)/$(2) FLAT_THREADS=$(FLAT_THREADS) FLAT_ROOT=$(CURDIR) \
+	FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_LIBERTY='$(call flat_liberty,$(2))' \
+	FLAT_PARTITION_COUNT=$(FLAT_PARTITION_COUNT) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) \
+	FLAT_ESTIMATED=$(FLAT_ESTIMATE) FLAT_ESTIMATE_DB=$(FLAT_ESTIMATE_DB) \
+	FLAT_RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+.PHONY: flat-timing
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(call flat_sequential,$(corner)))
+ifeq ($(FLAT_ESTIMATE),1)
+ifneq ($(FLAT_ALLOW_ESTIMATE),1)
+	@echo "flat: FAIL: no routed slice (signoff_full/layout/final.v or final/hll_slice.v under $(FLAT_SLICE_BUILD))."
+	@echo "flat: give FLAT_ALLOW_ESTIMATE=1 to time the placed slice with estimated nets instead."
+	@exit 1
+endif
+	@test -n "$(FLAT_ESTIMATE_DB)" || { echo "flat: FAIL: no slice layout to estimate from"; exit 1; }
+	@echo "flat: NOTE: no routed slice, so its nets are estimated from $(FLAT_ESTIMATE_DB)"
+	@mkdir -p $(FLAT_BUILD)/estimate
+	@$(call flat_env,estimate,SS) $(call layout,$(FLAT_SCRIPT),$(FLAT_BUILD)/estimate/estimate.log)
+endif
+	@rm -f $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(corner)/summary.txt)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),echo "flat: timing at $(corner)"; \
+		mkdir -p $(FLAT_BUILD)/$(corner); \
+		( $(call flat_env,time,$(corner)) $(call layout,$(FLAT_SCRIPT),$(FLAT_BUILD)/$(corner)/flat_timing.log) ) || status=1; \
+		cat $(FLAT_BUILD)/$(corner)/summary.txt 2>/dev/null; ) \
+	if [ $(FLAT_ESTIMATE) = 1 ]; then echo "flat: slice nets ESTIMATED, not a sign-off result"; fi; \
+	if [ $$status = 0 ]; then echo "flat: PASS"; else echo "flat: FAIL"; fi; \
+	exit $$status
