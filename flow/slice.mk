@@ -7,11 +7,14 @@ SLICE_RESULTS := $(SLICE_BUILD)/layout
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_HASH := $(SLICE_BUILD)/hash
+SLICE_FINAL := $(SLICE_BUILD)/final
 SLICE_NETLIST := $(SLICE_SYNTH)/hll_slice.v
 SLICE_SDC := constraints/hll_slice/func.sdc
 
-# Partition views, written from the placed partition
+# Partition views and layout, written from the routed partition
 SLICE_PARTITION_VIEWS ?= $(abspath $(BUILD))/hll_partition/views
+SLICE_PARTITION_GDS ?= $(abspath $(BUILD))/hll_partition/final/hll_partition.gds
+SLICE_PARTITION_INSERTION := $(SLICE_PARTITION_VIEWS)/hll_partition_insertion_delay.rpt
 SLICE_PARTITION_LEF := $(SLICE_PARTITION_VIEWS)/hll_partition.lef
 SLICE_PARTITION_SLOW := $(SLICE_PARTITION_VIEWS)/hll_partition_SS.lib
 SLICE_PARTITION_FAST := $(SLICE_PARTITION_VIEWS)/hll_partition_FF.lib
@@ -67,7 +70,8 @@ $(SLICE_NETLIST): $(SLICE_HASH)/synth
 	@grep -E "FLOW-040" $(SLICE_LOGS)/synth.log || true
 
 # Layout stages in order, each a script that reads the database of the one before
-SLICE_STAGES := floorplan partitions taps grid scan global_place place
+SLICE_STAGES := floorplan partitions taps grid scan global_place place \
+	clock_tree repair_timing global_route detailed_route final
 slice_db_floorplan := 1_floorplan
 slice_db_partitions := 2_partitions
 slice_db_taps := 3_taps
@@ -75,6 +79,11 @@ slice_db_grid := 4_grid
 slice_db_scan := 5_scan
 slice_db_global_place := 6_global_place
 slice_db_place := 7_place
+slice_db_clock_tree := 8_clock_tree
+slice_db_repair_timing := 9_repair_timing
+slice_db_global_route := 10_global_route
+slice_db_detailed_route := 11_detailed_route
+slice_db_final := 12_final
 slice_input_floorplan := $(SLICE_NETLIST)
 slice_input_partitions := $(SLICE_RESULTS)/1_floorplan.odb
 slice_input_taps := $(SLICE_RESULTS)/2_partitions.odb
@@ -82,6 +91,12 @@ slice_input_grid := $(SLICE_RESULTS)/3_taps.odb
 slice_input_scan := $(SLICE_RESULTS)/4_grid.odb
 slice_input_global_place := $(SLICE_RESULTS)/5_scan.odb
 slice_input_place := $(SLICE_RESULTS)/6_global_place.odb
+slice_input_clock_tree := $(SLICE_RESULTS)/7_place.odb
+slice_input_repair_timing := $(SLICE_RESULTS)/8_clock_tree.odb
+slice_input_global_route := $(SLICE_RESULTS)/9_repair_timing.odb
+slice_input_detailed_route := $(SLICE_RESULTS)/10_global_route.odb
+slice_input_final := $(SLICE_RESULTS)/11_detailed_route.odb
+slice_extra_clock_tree := $(SLICE_PARTITION_INSERTION)
 
 slice_layout_env = \
 	PLATFORM_DIR=$(SLICE_PLATFORM) \
@@ -93,13 +108,15 @@ slice_layout_env = \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)' \
 	SDC_FILE=$(abspath $(SLICE_SDC)) \
 	SYNTH_NETLIST_FILES=$(SLICE_NETLIST) \
+	PARTITION_INSERTION_REPORT=$(SLICE_PARTITION_INSERTION) \
 	RESULTS_DIR=$(SLICE_RESULTS) \
-	REPORTS_DIR=$(SLICE_REPORTS)
+	REPORTS_DIR=$(SLICE_REPORTS) \
+	FINAL_DIR=$(SLICE_FINAL)
 
 define slice_stage
 $$(eval $$(call slice_hash,$(SLICE_HASH)/$(1),\
 	$(SLICE_FLOW)/$(1).tcl $(SLICE_FLOW)/settings.tcl $(wildcard $(SLICE_FLOW)/pins/*.txt) \
-	$(SLICE_SDC) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)),\
+	$(SLICE_SDC) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)) $(slice_extra_$(1)),\
 	$(SLICE_DONT_USE),$(slice_input_$(1))))
 $(SLICE_RESULTS)/$(slice_db_$(1)).odb: $(SLICE_HASH)/$(1)
 	@echo "slice: $(1)"
@@ -107,6 +124,28 @@ $(SLICE_RESULTS)/$(slice_db_$(1)).odb: $(SLICE_HASH)/$(1)
 	@$(slice_layout_env) $$(call layout,$(SLICE_FLOW)/$(1).tcl,$(SLICE_LOGS)/$(1).log)
 endef
 $(foreach stage,$(SLICE_STAGES),$(eval $(call slice_stage,$(stage))))
+
+# The final stage also writes the DEF, netlist and parasitics
+$(SLICE_FINAL)/hll_slice.def: $(SLICE_RESULTS)/12_final.odb
+
+# GDS: the routed DEF merged with the kit's cells and the partition's GDS. The
+# register file macro inside the partition has no layout and stays empty. The
+# reader takes relative LEF paths from the DEF's folder, so all paths are made
+# absolute: a partition without its LEF is placed mirrored off the die.
+SLICE_KIT_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_EMPTY_CELLS := fakeregfile_.*
+$(eval $(call slice_hash,$(SLICE_HASH)/gds,\
+	$(SLICE_FINAL)/hll_slice.def $(SLICE_FLOW)/stream_gds.py $(SLICE_PARTITION_GDS) $(SLICE_PARTITION_LEF),\
+	$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_KIT_GDS) $(SLICE_EMPTY_CELLS),$(SLICE_FINAL)/hll_slice.def))
+$(SLICE_FINAL)/hll_slice.gds: $(SLICE_HASH)/gds
+	@echo "slice: GDS"
+	@klayout -zz -r $(SLICE_FLOW)/stream_gds.py -rd design=hll_slice \
+		-rd def_file=$(SLICE_FINAL)/hll_slice.def \
+		-rd lef_files='$(abspath $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_PARTITION_LEF))' \
+		-rd gds_files='$(abspath $(SLICE_KIT_GDS) $(SLICE_PARTITION_GDS))' -rd empty_cells='$(SLICE_EMPTY_CELLS)' \
+		-rd layer_map=$(SLICE_PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@ \
+		> $(SLICE_LOGS)/gds.log 2>&1 || { tail -20 $(SLICE_LOGS)/gds.log; exit 1; }
+	@tail -1 $(SLICE_LOGS)/gds.log
 
 # Picture of the placed slice
 $(SLICE_BUILD)/hll_slice_placed.png: $(SLICE_RESULTS)/7_place.odb scripts/layout_picture.tcl
@@ -118,13 +157,18 @@ $(SLICE_BUILD)/hll_slice_placed.png: $(SLICE_RESULTS)/7_place.odb scripts/layout
 	openroad -exit -no_init scripts/layout_picture.tcl > $(SLICE_LOGS)/picture.log 2>&1 \
 		|| { tail -5 $(SLICE_LOGS)/picture.log; exit 1; }
 
-.PHONY: slice slice-synth slice-floorplan slice-place slice-picture FORCE
+.PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-gds \
+	slice-picture FORCE
 FORCE:
 
-slice: slice-place slice-picture
+slice: slice-gds slice-picture
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_RESULTS)/4_grid.odb
 slice-place: $(SLICE_RESULTS)/7_place.odb
+slice-cts: $(SLICE_RESULTS)/9_repair_timing.odb
+slice-route: $(SLICE_RESULTS)/11_detailed_route.odb
+slice-final: $(SLICE_FINAL)/hll_slice.def
+slice-gds: $(SLICE_FINAL)/hll_slice.gds
 slice-picture: $(SLICE_BUILD)/hll_slice_placed.png
 
 # Small picture of the placed slice for the README

@@ -83,3 +83,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and the RTL only declares the scan ports"
+
+# Register writes use only bits 3:0 (CONTROL.SWAP and the three W1C flags of
+# STATUS); the other bits of reg_wdata are reserved and ignored by the
+# register map in the interface description.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "register writes use bits 3:0 only; bits 31:4 are reserved and ignored"

@@ -234,6 +234,11 @@ foreach chain $chains port $chain_ports {
     if {[llength [$tie_net getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net
+    } elseif {[$block findBTerm [$tie_net getName]] ne "NULL"} {
+        # Rename a tie net that other loads keep and that still carries the
+        # port's name. A netlist reader that pairs ports and nets by name
+        # would otherwise see the tie and the chain drive one net.
+        $tie_net rename "scan_tie_$port"
     }
     puts "Chain scan_in\[$port\] to scan_out\[$port\]: [llength $chain] flops"
 }

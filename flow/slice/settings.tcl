@@ -65,6 +65,25 @@ set bus_repeater BUFx4_ASAP7_75t_L
 # partition.
 set max_wire_length 150
 
+# Clock tree in LVT. Its wires are estimated on M6, where the trunks run
+# over the partitions.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M6
+set partition_insertion_report $::env(PARTITION_INSERTION_REPORT)
+
+# Repair after the tree, at both corners. Hold is padded to 5 ps, because
+# flat timing reads hold across a partition's edge a few ps worse than its
+# Liberty view.
+set post_tree_setup_margin 5
+set hold_margin 5
+
+# Fill: the filler next to a cell must share its threshold implant
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Instance groups of the top, by module path. The centre group fills the whole
 # centre channel, because the merge unit takes a word from every partition.
 set logic_groups {
@@ -132,6 +151,98 @@ proc load_stage {odb} {
     read_db $odb
     read_sdc $::env(SDC_FILE)
     set_wire_values
+}
+
+# Repair slew, load and wire length. Case analysis is lifted from the scan
+# enable meanwhile, because the repair passes over nets held constant, and the
+# enable's tree reaches every scan flop (0.40 ns of slew at SS where it was
+# left out).
+proc repair_limits {} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    repair_design -max_wire_length $::max_wire_length
+    set_case_analysis 0 $scan_enable
+}
+
+# Open a stage after the clock tree, with the clocks propagated and the port
+# delays counted from the register nearest the mean arrival
+proc load_clocked_stage {odb} {
+    read_libraries
+    read_db $odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_wire_values
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::routing_layers -clock $::clock_routing_layers
+    set_thread_count $::env(PNR_THREADS)
+}
+
+# Report slack at both corners, and the paths behind it, under a stage name
+proc report_stage {name} {
+    global reports_dir
+    puts "== $name"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_design_area
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scene $corner -group_path_count 10 -format end -digits 1 > $reports_dir/$name.$corner.ends.rpt
+        report_checks -path_delay min -scene $corner -group_path_count 10 -format end -digits 1 > $reports_dir/$name.$corner.hold_ends.rpt
+    }
+    report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports_dir/$name.paths.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports_dir/$name.hold.rpt
+}
+
+# Compare the clock arrival at the top's registers with that at the
+# partitions' registers, taken as each clock pin plus the insertion delay, and
+# return how much later the partitions' registers are on average
+proc report_clock_balance {corner insertion} {
+    set flops {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
+        lappend flops [clock_arrival $pin $corner]
+    }
+    set partitions {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::partition_master"] -filter "name == clk_core"] {
+        lappend partitions [expr {[clock_arrival $pin $corner] + $insertion}]
+    }
+    set flops [lsearch -all -inline -not $flops ""]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    puts [format "clock at %s: top registers %d, %.1f to %.1f, mean %.1f ps" $corner [llength $flops] \
+        [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $mean]
+    set offset [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions] - $mean}]
+    puts [format "clock at %s: partition registers by pin and insertion %.1f, %.1f to %.1f ps, %+.1f ps from the top's mean" \
+        $corner $insertion [tcl::mathfunc::min {*}$partitions] [tcl::mathfunc::max {*}$partitions] $offset]
+    return $offset
+}
+
+# Mean of the early and late rising arrival of clk_core at a pin
+proc clock_arrival {pin corner} {
+    set text [sta::redirect_string_begin; report_arrival -scene $corner -digits 3 $pin; sta::redirect_string_end]
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Read the mean insertion delay of the partition's registers at a kit corner
+proc partition_insertion {corner} {
+    set handle [open $::partition_insertion_report]
+    set text [read $handle]
+    close $handle
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {at (\w+) \(ps\)} $line -> section]} {
+            continue
+        }
+        if {$section eq $corner && [regexp {^flops\s+\d+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> mean]} {
+            return $mean
+        }
+    }
+    error "no insertion delay at $corner in $::partition_insertion_report"
 }
 
 proc save_stage {name} {
