@@ -12,3 +12,7 @@ r01,0d8f860,hll_slice,placement,+42.0,0,+1.4 (ideal clock),,,,25986,"4,276 taps;
 r02,1496b62,hll_partition,clock tree (before repair),-8.1,-13.4,-28.2,,,,,162 leaf buffers
 r02,1496b62,hll_partition,global route,+0.3,0,+5.2,0,,,,after repair; 810 hold buffers in all
 r02,1496b62,hll_partition,routed (sign-off),+6.1,0,+3.8 (FF),0,0,2988,19306,utilization 53.8%; sign-off FAIL on mutants (83.3%) and record only
+r03,d67a6d5,hll_slice,clock tree (before repair),+27.3,0,-32.5,,,,,"1,085 key-input hold ends"
+r03,d67a6d5,hll_slice,global route,+54.6,0,+8.7,0,,,,"after repair; 3,217 hold buffers at the tree stage"
+r03,d67a6d5,hll_slice,routed (sign-off),+62.4,0,+7.9 (FF),0,0,,29053,"sign-off FAIL on structure (reserved reg_wdata bits, now allowed), levels, record"
+r03,d67a6d5,hll_slice + 8 x hll_partition,flat timing,+28.8,0,+7.9 (FF),,,,,"both levels extracted; S0-S1 hold +22.2, S6-S7 hold +29.5 at FF"
