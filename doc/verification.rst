@@ -138,9 +138,11 @@ of the final run (see *Results*).
        over a background of all other registers at rank 20. A swap while the
        word is hammered, then 4,800 more updates of the word in the new set
        during the merge. This fills the lane FIFOs, drops ``key_ready``, and
-       keeps the arbiter and the forwarding path busy
-     - 2
-     - 3
+       keeps the arbiter and the forwarding path busy. Before that, two backlog
+       swaps (see *Backlog swaps*), one into each set, and the two epochs after
+       them
+     - 6
+     - 6
    * - ``test=epochs``
      - a busy, an idle and a busy epoch of one bank, so that the first update
        of a word in the new epoch must read the cleared word and not a stale
@@ -173,9 +175,11 @@ of the final run (see *Results*).
      - 4
    * - ``test=estimate``
      - 9 key sets and 75 register-by-register sketches from the reference model
-       (see *Reference model*), each through the slice and one pass
-     - 84
+       (see *Reference model*), each through the slice and one pass, then the
+       rank windows and the shared registers (see *Rank and merge order
+       checks*)
      - 88
+     - 92
    * - ``test=reset_alone`` with seeds 1 and 2
      - a core reset alone, 16 cycles long at a random time during a pass, with
        register reads going on (``CORE_DOWN``, ``ABORTED``, estimate and
@@ -200,6 +204,54 @@ of the final run (see *Results*).
        register-side reset the next pass must return its own estimate
      - 17
      - 41
+
+Backlog swaps
+-------------
+
+In partitions 0 to 3, local lane 0 sends a pool of 16 keys and then 16 fresh
+keys to the lowest eight words of bank 0, two fields per word and in falling
+word order, so that the last keys taken are those that the merge reads first.
+Local lane 1 sends its own pool to bank 0 at half rate, so the bank-0 FIFO of
+local lane 0 builds up a backlog. The ``SWAP`` write is raised at the first falling
+``clk_core`` edge after the last fresh key is taken, without waiting for a
+falling ``clk_reg`` edge, so every fresh key is in the old epoch. Local lane 1
+then offers only its pool at full rate, and its new-epoch updates share the
+bank with the backlog while it drains. Both pools are sent again after the
+window. A pass that starts before the backlog is written loses fresh keys,
+which changes V. The two epochs after the backlog swaps are merged as well,
+because an update written after its word was cleared shows only there.
+
+Rank and merge order checks
+---------------------------
+
+Three passes send a key of every rank on every lane, each into its own
+register, with all other registers filled at rank 53. V is 0, so the raw
+estimate is used and each rank of the window moves Zacc within the 24 bits
+that the divider uses.
+
+.. list-table:: Rank windows
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Ranks
+     - Registers
+   * - 1 to 18
+     - 288 keys, 3,808 at rank 53
+   * - 19 to 31
+     - 208 keys, 3,888 at rank 53
+   * - 32 to 53
+     - 352 keys, one register at rank 23 to keep E_raw below saturation,
+       3,743 at rank 53
+
+A rank that is off by one bit of the encoder's constant changes the estimate
+for every rank on either local lane, except rank 52 read as 53 or 54. That
+change of Zacc is below the divider's resolution, as explained for mutant 7
+below.
+
+A fourth pass sends one register of each of the 512 words from two partitions
+with different ranks (local lane 0 of partition w mod 8 and local lane 1 of
+partition (w + 3) mod 8). A partition whose merge stream is out of order
+against the others moves its values into zero registers and changes V.
 
 Each run first checks the testbench's own fmix64 and estimate arithmetic
 against the reference vectors, so a fault in the reference fails all runs and
@@ -416,6 +468,81 @@ rule that sets aside mutants that change only idle RAM pins fits all three,
 but its analysis did not finish on the slice.
 
 
+Partition draw
+--------------
+
+The partition's sign-off draws its own 30 and 20 mutants and runs them in
+this testbench. The mutated module replaces ``hll_partition`` in all eight
+instances, so a mutant acts in every partition at once.
+
+.. list-table:: Partition mutant results
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Draw
+     - First run
+     - With the added checks
+     - Bar
+   * - all
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - control
+     - 19 of 20 (95%)
+     - 19 of 20
+     - 70%
+
+The figures with the added checks come from repeating the five survivors
+alone in a rebuild of the mutant bench with the current testbench (runs
+``test=hotspot`` and ``test=estimate``). The whole draw has not been run
+again.
+
+.. list-table:: Partition survivors
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Number
+     - Mutant
+     - Status
+   * - 1
+     - ``rtl/hll_partition.v:148``, the epoch bit of the bank-0 FIFO head of
+       local lane 0 stuck at 0 in ``queue_old``
+     - survives. Old-epoch updates in that FIFO are missed after a swap into
+       set 0 (below)
+   * - 6, 94
+     - ``rtl/hll_sketch_memory.v:32``, the reset term of a macro clock gate
+     - survive, as mutants 19 and 98 of the slice's draw
+   * - 9
+     - ``rtl/hll_rank_encoder.v:15``, bit 1 of the constant for position 19
+       inverted in the encoder of local lane 1, so rank 33 becomes 35
+     - caught by ``test=estimate``, ranks 32 to 53
+   * - 10
+     - ``rtl/hll_merge_reader.v:68``, bit 7 of the next ``read_index``
+       inverted
+     - survives, and no port sequence can show it (below)
+   * - 21
+     - ``rtl/hll_partition.v:148``, ``~queue_empty`` stuck at 0 in
+       ``queue_old`` for the bank-0 FIFO of local lane 0
+     - survives (below)
+
+Mutants 1 and 21 let ``drained`` rise while old-epoch updates still wait in
+the bank-0 FIFO of local lane 0. The P1 stage still holds ``drained`` low
+while it carries an old-epoch update, so the rise needs a new-epoch update of
+local lane 1 in P1 while that FIFO is not empty. New-epoch keys of local lane
+1 are taken only while ``key_ready`` is high, which limits the old backlog of
+local lane 0 at that point to about three entries. The merge reads word 0 of
+bank 0 four edges after ``drained`` rises, and these entries are written in
+time, so the backlog swaps pass with both mutants. Passes with mutant 21
+ended up to one ``STATUS`` poll earlier, so ``drained`` did rise early.
+
+Mutant 10 reads the even words of banks 0 and 1, and of banks 2 and 3, in
+swapped order. All eight partitions carry it, so the eight merge streams stay
+aligned with each other, and every word is still read and cleared once. V,
+Zacc and the parity count do not depend on the order of the registers, so
+the estimate is the same. The shared-register pass would show it in one
+partition alone.
+
+
 Results
 =======
 
@@ -432,13 +559,16 @@ The final run used the testbench and case files as they stand.
    * - bench
      - pass, 11 of 11 runs, clocks at 0.943 ns and 4.0 ns, reset applied
    * - simulation time
-     - 21.2 s of wall time for all runs together (about 19 s before), against 40 s
+     - 24.3 s of wall time for all runs together (21.2 s before the backlog
+       swaps, rank windows and shared registers), against 40 s
    * - coverage
      - pass, lines 100%, branches 99.37%
    * - mutants
-     - pass, 26 of 30 and 18 of 20 caught
+     - slice draw, run before the added checks: pass, 26 of 30 and 18 of 20
+       caught. Partition draw: see *Partition draw*
    * - four-state RTL simulation
-     - all 11 runs pass, with no unknown value on the checked outputs
+     - all 11 runs pass, with no unknown value on the checked outputs (before
+       the added checks)
 
 Since the first mutant run, ``test=workload`` fails below 0.9375 keys per lane
 and cycle, and five table cases address the bias table entries 0 to 4. They add

@@ -9,6 +9,8 @@ module hll_slice_tb;
   localparam int LANES = PARTITIONS * LANES_PER_PARTITION;
   localparam int REGISTERS = 4096;
   localparam int BANKS = 4;
+  localparam int BACKLOG_PARTITIONS = 4;
+  localparam int BACKLOG_WORDS = 8;
 
   localparam real REG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 16;

@@ -45,6 +45,7 @@
     bit excluded [REGISTERS];
     longint start_cycle;
     longint start_accepted;
+    test_backlog();
     hot_base = 1 * 1024 + 77 * 8;
     for (int j = 0; j < REGISTERS; j++)
       excluded[j] = 1'b0;
@@ -408,6 +409,49 @@
                        c, pass_estimate, pass_zeros, expected, zeros));
       finish_pass($sformatf("table case %0d (V %0d)", c, zeros));
     end
+    test_rank_windows();
+    test_shared_registers();
+  endtask
+
+  // Keys of every rank on every lane, each into its own register. All other registers are filled at rank 53,
+  // so that V is 0 and the raw estimate resolves each rank of the window. The last window has one register at
+  // rank 23, which keeps E_raw below its saturation value.
+  task automatic test_rank_windows();
+    int lowest [3] = '{1, 19, 32};
+    int highest [3] = '{18, 31, 53};
+    int j;
+    for (int w = 0; w < 3; w++) begin
+      j = 0;
+      for (int rank = lowest[w]; rank <= highest[w]; rank++) begin
+        for (int l = 0; l < LANES; l++) begin
+          push_key(l, make_key(j, rank, test_random()));
+          j++;
+        end
+      end
+      if (w == 2) begin
+        push_key(0, make_key(j, 23, test_random()));
+        j++;
+      end
+      for (; j < REGISTERS; j++)
+        push_key(j % LANES, make_key(j, 53, test_random()));
+      send_lists($sformatf("ranks %0d to %0d", lowest[w], highest[w]));
+      request_swap($sformatf("ranks %0d to %0d", lowest[w], highest[w]));
+      finish_pass($sformatf("ranks %0d to %0d on every lane", lowest[w], highest[w]));
+    end
+  endtask
+
+  // One register in each word, sent with different ranks from two partitions, so that a partition whose merge
+  // stream is out of order moves its value into a zero register and changes V
+  task automatic test_shared_registers();
+    int j;
+    for (int word = 0; word < 512; word++) begin
+      j = word * 8 + word % 8;
+      push_key(LANES_PER_PARTITION * (word % 8), make_key(j, 1 + word % 7, test_random()));
+      push_key(LANES_PER_PARTITION * ((word + 3) % 8) + 1, make_key(j, 9 + word % 5, test_random()));
+    end
+    send_lists("shared registers");
+    request_swap("shared registers");
+    finish_pass("registers shared by two partitions");
   endtask
 
   // Each reset alone in mid-traffic, then both together
@@ -716,4 +760,92 @@
       end
       $display("%s: %s resets across the crossing done", test_name, domain ? "core" : "register");
     end
+  endtask
+
+  // Swap with a backlog of old-epoch updates in the bank-0 queues of partitions 0 to 3. Local lane 0 sends
+  // its pool and then fresh keys to the low words of bank 0, in falling word order and two fields per word,
+  // while local lane 1 competes at half rate. The swap request is raised at the first falling core edge after
+  // the last fresh key is taken, so every fresh key is old. From then on local lane 1 offers only its pool,
+  // and its new-epoch updates share the bank while the backlog drains. Fresh keys are lost if the pass
+  // starts before they are written.
+  task automatic backlog_swap(input string what);
+    logic [63:0] pool [LANES][$];
+    int even_lane;
+    int odd_lane;
+    int pending;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit completed;
+
+    // Build the pools and the fresh keys
+    @(negedge clk_core);
+    for (int p = 0; p < BACKLOG_PARTITIONS; p++) begin
+      even_lane = p * LANES_PER_PARTITION;
+      odd_lane = even_lane + 1;
+      pool[even_lane].delete();
+      pool[odd_lane].delete();
+      for (int i = 0; i < 16; i++) begin
+        pool[even_lane].push_back(make_key((64 + i) * 8 + 2 * p, test_range(1, 20), test_random()));
+        pool[odd_lane].push_back(make_key((96 + i) * 8 + 2 * p, test_range(1, 20), test_random()));
+        push_key(even_lane, pool[even_lane][i]);
+        push_key(odd_lane, pool[odd_lane][i]);
+      end
+      for (int word = BACKLOG_WORDS - 1; word >= 0; word--) begin
+        push_key(even_lane, make_key(word * 8 + 2 * p, test_range(1, 40), test_random()));
+        push_key(even_lane, make_key(word * 8 + 2 * p + 1, test_range(1, 40), test_random()));
+      end
+      for (int i = 0; i < 2 * BACKLOG_WORDS + 16; i++) begin
+        push_key(odd_lane, pool[odd_lane][i % 16]);
+        push_bubble(odd_lane);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_mode[l] = LANE_LIST;
+      lane_after_list[l] = LANE_IDLE;
+    end
+
+    // Wait for the last fresh key on every local lane 0
+    do begin
+      @(negedge clk_core);
+      pending = 0;
+      for (int p = 0; p < BACKLOG_PARTITIONS; p++) begin
+        if (lane_list[p * LANES_PER_PARTITION].size() != 0 || key_valid[p * LANES_PER_PARTITION])
+          pending++;
+      end
+    end while (pending != 0);
+
+    // Request the swap at once, without waiting for a falling clk_reg edge
+    begin_pass();
+    for (int p = 0; p < BACKLOG_PARTITIONS; p++) begin
+      odd_lane = p * LANES_PER_PARTITION + 1;
+      lane_list[odd_lane].delete();
+      for (int i = 0; i < 64; i++)
+        push_key(odd_lane, pool[odd_lane][i % 16]);
+    end
+    reg_access(1'b1, ADDR_CONTROL, 32'h1, unused, completed, 1'b0);
+    if (!completed)
+      fail($sformatf("%s: swap write did not complete", what));
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %h after the swap write, BUSY expected", what, status));
+
+    // Send both pools again once the marker has surely passed
+    core_cycles(40);
+    for (int l = 0; l < BACKLOG_PARTITIONS * LANES_PER_PARTITION; l++) begin
+      lane_list[l].delete();
+      for (int i = 0; i < 16; i++)
+        push_key(l, pool[l][i]);
+      lane_mode[l] = LANE_LIST;
+      lane_after_list[l] = LANE_IDLE;
+    end
+    finish_pass(what);
+    wait_quiet($sformatf("%s pools", what));
+  endtask
+
+  // Two backlog swaps, one into each set, and the two epochs after them
+  task automatic test_backlog();
+    backlog_swap("backlog swap into set 1");
+    backlog_swap("backlog swap into set 0");
+    quiet_swap("epoch after the backlog swaps");
+    quiet_swap("second epoch after the backlog swaps");
   endtask
