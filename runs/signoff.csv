@@ -1,0 +1,16 @@
+name,figure,value
+hll_partition,bench_keys_per_cycle,16
+hll_partition,bench_lanes,16
+hll_partition,bench_latency_cycles,8
+hll_partition,cell_area_um2,2988.26
+hll_partition,core_area_um2,9839.02
+hll_partition,die_area_um2,10277.3
+hll_partition,excepted_endpoints,0
+hll_partition,exceptions,3
+hll_partition,hold_slack_ns,0.003772
+hll_partition,period_ns,0.943
+hll_partition,power_mw,38.3991
+hll_partition,setup_slack_ns,0.006077
+hll_partition,synth_cells,16406
+hll_partition,timed_endpoints,17436
+hll_partition,wire_length_um,120554
