@@ -1,6 +1,7 @@
 # Equivalence of the placed partition and its RTL
 
-EQCHECK_DATABASE ?= $(PARTITION_BUILD)/4_3_repair_timing.odb
+EQUIVALENCE_DATABASE ?= $(PARTITION_BUILD)/4_3_repair_timing.odb
+EQCHECK_DATABASE ?= $(EQUIVALENCE_DATABASE)
 EQCHECK_BUILD    := $(abspath $(BUILD))/eqcheck/$(PARTITION)
 EQCHECK_INPUTS   := $(EQCHECK_BUILD)/in
 EQCHECK_LOGS     := $(EQCHECK_BUILD)/logs
@@ -25,7 +26,7 @@ $(EQCHECK_INPUTS)/stages/ladder.txt: $(PARTITION_NETLIST)
 	@test -f $@
 
 # Reference from the RTL, without the scan outputs that it ties to zero
-$(EQCHECK_INPUTS)/ref.v: $(PARTITION_SOURCES) $(wildcard rtl/*.vh) $(PARTITION_LIBERTY) tools/eqcheck.mk
+$(EQCHECK_INPUTS)/ref.v: $(PARTITION_SOURCES) $(wildcard rtl/*.vh) $(PARTITION_LIBERTY) tools/equivalence.mk
 	@echo "eqcheck: reference"
 	@mkdir -p $(@D) $(EQCHECK_LOGS)
 	@$(GATESYN) ref --top $(PARTITION) $(addprefix --lib ,$(PARTITION_LIBERTY)) $(addprefix -I ,$(PARTITION_INCLUDES)) \
@@ -75,3 +76,7 @@ partition-eqcheck-fault: $(EQCHECK_INPUT_FILES) $(EQCHECK_JOB)
 	@$(call eqcheck_run,fault)
 	@status=$$(cat $(EQCHECK_BUILD)/fault.status); \
 	if [ "$$status" = 1 ]; then echo "PASS: the miswired gate was found"; else echo "FAIL: exit $$status, where 1 was expected"; exit 1; fi
+
+# Target name used outside this folder
+.PHONY: partition-equivalence
+partition-equivalence: partition-eqcheck
