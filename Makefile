@@ -6,7 +6,7 @@ BUILD ?= build
 include tools/tools.mk
 include flow/partition.mk
 include flow/slice.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/simulation.mk
 include flow/flat.mk
 

@@ -50,7 +50,7 @@ step partition_gate make BUILD="$BUILD" TOOL_THREADS="$THREADS" partition-gate
 
 # Equivalence of the last netlist of that flow with the RTL
 step partition_equivalence make BUILD="$BUILD" TOOL_THREADS="$THREADS" \
-    EQCHECK_DATABASE="$PWD/$BUILD/hll_partition/3_3_scan_stitch.odb" partition-eqcheck
+    EQUIVALENCE_DATABASE="$PWD/$BUILD/hll_partition/3_3_scan_stitch.odb" partition-equivalence
 
 # Floorplan and scan targets on the placed partition
 step partition_floorplan make BUILD="$BUILD" TOOL_THREADS="$THREADS" partition-checks
