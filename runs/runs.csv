@@ -17,3 +17,4 @@ r03,d67a6d5,hll_slice,global route,+54.6,0,+8.7,0,,,,"after repair; 3,217 hold b
 r03,d67a6d5,hll_slice,routed (sign-off),+62.4,0,+7.9 (FF),0,0,,29053,"sign-off FAIL on structure (reserved reg_wdata bits, now allowed), levels, record"
 r03,d67a6d5,hll_slice + 8 x hll_partition,flat timing,+28.8,0,+7.9 (FF),,,,,"both levels extracted; S0-S1 hold +22.2, S6-S7 hold +29.5 at FF"
 r04,c94b418,hll_partition,sign-off,+6.1,0,+3.8 (FF),0,0,2988,19306,"SIGNOFF PASS; mutants 86.7%, lines and branches 100%"
+r05,1a5eb47,hll_slice,sign-off,+62.4,0,+7.9 (FF),0,0,3712.5,29053,"sign-off FAIL on ir (6.62% VDD, 6.61% VSS at the partitions) and record; figures recorded"
