@@ -596,6 +596,37 @@ Hold across the hierarchy on S0 to S1 and S6 to S7 is checked by the flat timing
 run at FF. ``clk_reg`` drives only the register port in the north end of the
 centre column channel.
 
+.. list-table:: Clock tree budgets
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure, at SS and at FF
+     - Limit
+     - Reason
+   * - partition flop insertion delay, mean, against the sink delay that the
+       top's tree was built with
+     - 2 ps
+     - the top is balanced to the routed partition, not to an older one
+   * - skew at the partition's flops
+     - 40 ps
+     - about 4% of the period, which a late capture flop of the bank loop
+       would otherwise take from its one cycle
+   * - skew of ``clk_core`` at every flop of the slice, partitions included
+     - 60 ps
+     - the partition's 40 ps plus 20 ps for the top's balance to the
+       partition clock pins
+   * - mean arrival at the top's flops minus mean arrival at the partitions'
+       flops
+     - 30 ps either way
+     - S0 to S1 and S6 to S7 paths cross the hierarchy in one cycle
+   * - skew of ``clk_reg`` at the register port's flops
+     - 40 ps
+     - one small tree in the north end of the centre column channel
+
+The insertion delay itself is not limited. It follows from the partition's
+tree (about 131 ps at SS and 82 ps at FF in run r02), and the top's tree takes
+whatever the routed partition gives.
+
 Clock gates
 -----------
 
@@ -931,7 +962,7 @@ middle, and the merge reader and control lie along the south edge.
 Slice
 -----
 
-The slice is 462 um wide and 206 um high (aspect ratio 2.24). The partitions
+The slice is 462.672 um wide and 215.46 um high (aspect ratio 2.15). The partitions
 form four columns and two rows. Partition ``p`` sits in column ``p / 2`` and row
 ``p % 2``. The north row is placed R0 and the south row MX, so both rows face the
 centre channel with their merge and clock pins and keep their key pins west and
@@ -945,10 +976,15 @@ hash pins east.
      - Derivation
    * - width
      - 8 (west strip) + 4 x 104 + 3 x 10 (column channels) + 8 (east strip)
-       = 462 um
+       = 462 um, with each partition origin snapped to the 0.432 um grid
+       that sites and M5 tracks share, so 462.672 um and column channels of
+       10.048 um
    * - height
-     - 2 + 96 + 10 (centre channel) + 96 + 2 = 206 um, with 2 um at the north
-       and south edges for the port pins
+     - 2 + 98.82 + 10 (centre channel) + 98.82 + 2 = 211.64 um, with 2 um at
+       the north and south edges for the port pins. Each row's origin is
+       moved up to the first placement row that puts the partition's M4
+       pins on the top's tracks, so 215.46 um and a centre channel of
+       11.88 um
    * - west strip
      - 8 x 202 um holds the 1,040 ingress flops and 16 ready flops, about
        310 um^2 as ``DFFHQNx1``, with room for the input and hold buffers. The
@@ -962,7 +998,7 @@ hash pins east.
 The merge and estimate units lie in the centre channel near the middle, and the
 register port in the north end of the centre column channel. Both wide buses run
 over the partitions on M6 with repeaters in the column channels only. Every
-channel is 10 um, within the required 12 um.
+channel is within the required 12 um.
 
 Layers and power grid
 ---------------------
@@ -978,8 +1014,8 @@ Layers and power grid
      - M1 to M5
      - M1 to M7
    * - power
-     - M1 and M2 rails, M3 and M5 straps, pins on M5
-     - M8 and M9 straps, stacked vias to the partitions' M5
+     - M1 and M2 rails, M3 and M5 straps, supply pads on the M5 straps
+     - M8 and M9 straps, stacked vias onto the partitions' pads
    * - static IR drop limit
      - 2.0%
      - 1.0%
@@ -989,6 +1025,15 @@ Layers and power grid
 
 The drops of the two levels add, so the limits share the required 3% per rail
 between them.
+
+The partition's M5 straps run the full height of the die, but its supply pins
+are only pads on them, 1.6 um high, where the slice's M8 straps cross. VDD pads
+lie on the middle of the die and every 11.07 um from it, VSS pads half a pitch
+away, so the pattern is the same in the R0 and the MX copy. The pitch is a tenth
+of the 110.7 um between the two partition rows, so one M8 grid in the slice,
+VSS and VDD straps alternating every 5.535 um, lands on the pads of both rows.
+Each stack from a pad to M8 has six rows of cuts. The partition's own drop is
+then counted from its pads, and the slice's from the pads up.
 
 
 Vt use

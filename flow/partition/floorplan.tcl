@@ -176,6 +176,41 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+
+# Cut the supply pins down to pads where the slice's M8 straps cross the M5
+# straps. The pads sit symmetrically about the middle of the die, VDD on the
+# middle and VSS half a pitch away, so that both the R0 and the MX copy meet the
+# slice's grid. The straps stay whole, and only the pads are pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set middle [expr {$die_height / 2.0}]
+foreach {net phase} {VDD 0.0 VSS 0.5} {
+    set bterm [$block findBTerm $net]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set pads 0
+    set bpin [odb::dbBPin_create $bterm]
+    foreach strap $straps {
+        lassign $strap layer x_min y_min x_max y_max
+        for {set step -10} {$step <= 10} {incr step} {
+            set centre [expr {$middle + ($step + $phase) * $supply_pad_pitch}]
+            set low [expr {round(($centre - $supply_pad_height / 2.0) * $dbu)}]
+            set high [expr {round(($centre + $supply_pad_height / 2.0) * $dbu)}]
+            if {$low >= $y_min && $high <= $y_max} {
+                odb::dbBox_create $bpin $layer $x_min $low $x_max $high
+                incr pads
+            }
+        }
+    }
+    $bpin setPlacementStatus FIRM
+    puts "$net: $pads pads on [llength $straps] straps"
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -57,6 +57,12 @@ set tap_cell       TAPCELL_ASAP7_75t_L
 set tap_distance   25.0
 set pin_depth      0.3
 
+# Supply pads on the M5 straps, one slice M8 strap wide. The pitch is a tenth of
+# the distance between the slice's two partition rows, so that one M8 grid
+# meets the pads of both rows.
+set supply_pad_pitch  11.07
+set supply_pad_height 1.6
+
 # Routing
 set signal_layers  M2-M5
 set clock_layers   M4-M5

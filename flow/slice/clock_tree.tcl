@@ -65,6 +65,29 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# Delay the top's own flops by one more leaf stage. The builder lands them
+# about 20 ps ahead of the partitions' registers at SS, and routing adds about
+# 8 ps more, while the partition pins' sink delay is met. Each leaf buffer
+# gets a twin between it and its flops, and clock gates and partition pins stay
+# on the leaf itself, so the flops behind a gate are delayed once.
+set leaves {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(DFF|SDF)} $cell]} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set delayed_leaves 0
+set delayed_flops 0
+dict for {net pins} $leaves {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    set buffer [get_property [get_cells -of_objects $driver] ref_name]
+    if {$buffer ni $clock_buffers} continue
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clkdelay -net_name clkdelay
+    incr delayed_leaves
+    incr delayed_flops [llength $pins]
+}
+puts "Delayed $delayed_flops flops on $delayed_leaves leaves by one buffer"
 detailed_placement
 check_placement
 
@@ -73,8 +96,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 
-# Report the tree. The builder still lands the partitions' registers about
-# 20 ps after the top's at SS, and about 13 ps at FF.
+# Report the tree
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold

@@ -40,6 +40,8 @@ set upper_strap_width 1.6
 set upper_strap_spacing 1.0
 set upper_strap_pitch 10.8
 set stack_cut_rows 2
+# Stacks onto the partitions' supply pads carry each partition's current
+set pad_cut_rows 6
 
 # Scan
 # The first stage of each data synchronizer stays a plain flop. The reset
