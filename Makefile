@@ -9,6 +9,25 @@ include flow/slice.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include flow/flat.mk
+include flow/level_checks.mk
+include flow/clock_checks.mk
+include flow/kit_update.mk
 
 .PHONY: all
 all: partition slice
+
+# Every level through GDS, judged by the sign-off command, then the project's
+# own checks. SIGNOFF_THREADS sets the command's thread count.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-checks signoff-faults
+signoff: partition slice
+	@BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
+
+# The own checks alone, on the last sign-off run's exports
+signoff-checks:
+	@BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh --checks-only
+
+# Each own check on bad inputs, which it must reject
+signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault
+	@echo "PASS: every own check failed on its bad inputs"

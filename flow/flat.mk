@@ -2,28 +2,32 @@
 
 FLAT_BUILD := $(abspath $(BUILD))/flat
 FLAT_SCRIPT := scripts/flat_timing.tcl
-FLAT_SDC := constraints/hll_slice/func.sdc
+FLAT_SDC ?= constraints/hll_slice/func.sdc
 FLAT_THREADS ?= 2
 FLAT_PARTITION_COUNT ?= 8
 FLAT_ALLOW_ESTIMATE ?= 0
 
-# Routed netlists and parasitics of each level, from the sign-off export when
-# it exists, else from the flow's final folder
+# Routed netlists and parasitics of each level. FLAT_PARTITION_EXPORT and
+# FLAT_SLICE_EXPORT name a sign-off run's folder, whose netlist and parasitics
+# per corner are then used. Without them the flow's final folder serves, with
+# one parasitics file for both corners.
 FLAT_PARTITION_BUILD := $(abspath $(BUILD))/hll_partition
-ifneq ($(wildcard $(FLAT_PARTITION_BUILD)/signoff_full/layout/final.v),)
-FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_BUILD)/signoff_full/layout/final.v
-flat_partition_spef = $(FLAT_PARTITION_BUILD)/signoff_full/parasitics/$(1).spef
+FLAT_PARTITION_EXPORT ?=
+ifneq ($(FLAT_PARTITION_EXPORT),)
+FLAT_PARTITION_NETLIST := $(FLAT_PARTITION_EXPORT)/layout/final.v
+flat_partition_spef = $(FLAT_PARTITION_EXPORT)/parasitics/$(1).spef
 else
-FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_BUILD)/final/hll_partition.v
+FLAT_PARTITION_NETLIST := $(FLAT_PARTITION_BUILD)/final/hll_partition.v
 flat_partition_spef = $(FLAT_PARTITION_BUILD)/final/hll_partition.spef
 endif
 
 FLAT_SLICE_BUILD := $(abspath $(BUILD))/hll_slice
-ifneq ($(wildcard $(FLAT_SLICE_BUILD)/signoff_full/layout/final.v),)
-FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_BUILD)/signoff_full/layout/final.v
-flat_slice_spef = $(FLAT_SLICE_BUILD)/signoff_full/parasitics/$(1).spef
+FLAT_SLICE_EXPORT ?=
+ifneq ($(FLAT_SLICE_EXPORT),)
+FLAT_SLICE_NETLIST := $(FLAT_SLICE_EXPORT)/layout/final.v
+flat_slice_spef = $(FLAT_SLICE_EXPORT)/parasitics/$(1).spef
 else ifneq ($(wildcard $(FLAT_SLICE_BUILD)/final/hll_slice.v),)
-FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_BUILD)/final/hll_slice.v
+FLAT_SLICE_NETLIST := $(FLAT_SLICE_BUILD)/final/hll_slice.v
 flat_slice_spef = $(FLAT_SLICE_BUILD)/final/hll_slice.spef
 endif
 
@@ -89,3 +93,24 @@ endif
 	if [ $(FLAT_ESTIMATE) = 1 ]; then echo "flat: slice nets ESTIMATED, not a sign-off result"; fi; \
 	if [ $$status = 0 ]; then echo "flat: PASS"; else echo "flat: FAIL"; fi; \
 	exit $$status
+
+# Feed the flat run a clock 300 ps too fast, then a missing partition
+# parasitics file, and expect both runs to fail
+.PHONY: flat-timing-fault
+flat-timing-fault:
+	@mkdir -p $(FLAT_BUILD)/fault
+	@sed 's/-name clk_core -period 943 /-name clk_core -period 643 /' $(FLAT_SDC) > $(FLAT_BUILD)/fault/fast_clock.sdc
+	@grep -q "period 643 " $(FLAT_BUILD)/fault/fast_clock.sdc || { echo "flat fault: FAIL: clock line not found"; exit 1; }
+	@echo "flat fault: clk_core at 643 ps"
+	@if $(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_BUILD)/fault/fast_clock FLAT_CORNERS=SS \
+		FLAT_SDC=$(FLAT_BUILD)/fault/fast_clock.sdc flat-timing > $(FLAT_BUILD)/fault/fast_clock.log 2>&1; then \
+		echo "flat fault: FAIL: a clock 300 ps too fast passed"; exit 1; fi
+	@grep "FAIL: setup" $(FLAT_BUILD)/fault/fast_clock.log | head -2
+	@echo "flat fault: partition netlist without its parasitics"
+	@mkdir -p $(FLAT_BUILD)/fault/no_spef/layout
+	@ln -sfn $(FLAT_PARTITION_NETLIST) $(FLAT_BUILD)/fault/no_spef/layout/final.v
+	@if $(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_BUILD)/fault/no_parasitics FLAT_CORNERS=SS \
+		FLAT_PARTITION_EXPORT=$(FLAT_BUILD)/fault/no_spef flat-timing > $(FLAT_BUILD)/fault/no_parasitics.log 2>&1; then \
+		echo "flat fault: FAIL: missing parasitics passed"; exit 1; fi
+	@grep "FAIL: missing input" $(FLAT_BUILD)/fault/no_parasitics.log | head -2
+	@echo "flat fault: PASS: both bad inputs failed"

@@ -181,3 +181,14 @@ doc-picture: $(SLICE_RESULTS)/7_place.odb scripts/layout_picture.tcl
 	IMAGE_FILE=doc/images/hll_slice_placed.png IMAGE_WIDTH=900 \
 	openroad -exit -no_init scripts/layout_picture.tcl > $(SLICE_LOGS)/doc_picture.log 2>&1 \
 		|| { tail -5 $(SLICE_LOGS)/doc_picture.log; exit 1; }
+
+# Picture of the routed slice for the run records
+.PHONY: doc-picture-slice-routed
+doc-picture-slice-routed: $(SLICE_FINAL)/hll_slice.def scripts/layout_picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen \
+	LEF_FILES='$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_PARTITION_LEF)' \
+	DEF_FILE=$(SLICE_FINAL)/hll_slice.def \
+	IMAGE_FILE=doc/images/hll_slice_routed.png IMAGE_WIDTH=900 \
+	openroad -exit -no_init scripts/layout_picture.tcl > $(SLICE_LOGS)/doc_picture_routed.log 2>&1 \
+		|| { tail -5 $(SLICE_LOGS)/doc_picture_routed.log; exit 1; }

@@ -1,0 +1,85 @@
+==========================
+Hooking-HLL slice sign-off
+==========================
+
+The slice is signed off when ``make signoff`` gives ``SIGNOFF PASS`` from the
+sign-off command at every level and every check of the project's own passes.
+``make signoff`` builds both levels from the checkout to GDS, runs the command
+on the partition and then on the slice, and then runs the project's checks on
+the same layouts. Its last lines give one line per item and either
+``SIGNED OFF`` or ``NOT SIGNED OFF``. It takes about an hour on 10 threads
+(``SIGNOFF_THREADS``).
+
+The command's configurations are in ``signoff/``: ``hll_partition.toml`` and
+``hll_slice.toml`` include the locked limits of each level. Each level's run
+writes its report and its exports (netlist, DEF, parasitics per corner) to
+``build/signoff/<level>/``, and the project's checks read those exports, so
+that both judge the same extraction.
+
+Items that fail and are not yet fixed stand in ``signoff/pending``, one row
+each with its figure. A row of the command's own has a key with a colon
+(``hll_slice:ir``), and a row of the project's own checks has the check's name
+from the table below.
+
+Project checks
+==============
+
+These cover the targets that the command does not judge. ``make
+signoff-checks`` runs them alone on the last run's exports, and ``make
+signoff-faults`` runs each on bad inputs, which it must reject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 20 22
+
+   * - Check
+     - What it measures
+     - Limit
+     - Bad inputs it rejects
+   * - ``scan_shift_partition``, ``scan_shift_slice``
+     - traces every chain of the routed netlist and shifts walking-one,
+       alternating and random patterns through it
+     - every chain traces and shifts
+     - two chain flops with exchanged scan inputs, a scan input tied low,
+       crossed partition chains
+   * - ``reset_partition``, ``reset_slice``
+     - four-state simulation of the routed netlist from unknown values
+     - no control output unknown after reset
+     - the reset removed from the flop behind ``init_done``
+   * - ``flat_timing``
+     - both levels timed together with the command's parasitics of each, setup
+       at SS and hold at SS and FF, with S0 to S1 and S6 to S7 apart
+     - no negative slack
+     - a clock 300 ps too fast, a partition without parasitics
+   * - ``layout_partition``
+     - utilization (standard cells, taps and macros over the core), SLVT share,
+       scan flops and chains, banned cell share of the netlist
+     - 53% to 55%, 25%, 1,000 flops a chain on one clock, 10%
+     - 30% of cells in SLVT, a core 10% larger, a broken chain, 15% of cells
+       renamed to a banned class
+   * - ``layout_slice``
+     - outline aspect ratio, placement of the partitions and the channels
+       between them, SLVT share of the top's cells, the top's chains and the
+       partitions' chains through the top's ports, banned cell share
+     - 1.8 to 2.2, 12 um, 25%, 1,000 flops, 10%
+     - a partition moved 4 um, a die 25% higher, 30% of cells in SLVT, 15% of
+       cells renamed to a banned class
+   * - ``clocks_partition``
+     - clock insertion delay and skew at the partition's flops and macros, and
+       the insertion that the slice's tree was built with
+     - the clock tree budgets of the specification (*Clocking*)
+     - an insertion report 10 ps off, a leaf clock net with 50 times its
+       resistance, a missing parasitics file
+   * - ``clocks_slice``
+     - the same across the slice, flat, with the offset between the top's flops
+       and the partitions' flops
+     - the clock tree budgets of the specification
+     - as above
+
+The kit update's derived views have a check of their own (``make kit-update``),
+which fails on a banned cell left in a view or a capacitance not raised by 12%
+(``make kit-update-fault``).
+
+Clock-tree slew is not measured by a check of the project's, because the
+constraints set no slew limit on clock paths. The command holds every pin,
+clock pins included, to the Liberty limits.
