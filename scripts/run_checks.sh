@@ -40,9 +40,9 @@ signoff_step() {
 step model python3 -m pytest -q model
 
 # Function of the slice and of the partition where it stands
-step function_slice signoff_step signoff/hll_slice.toml --only lock,design,bench,mutants \
+step function_slice signoff_step signoff/hll_slice.toml --only lock,design,bench,mutants,coverage \
     --out "$SIGNOFF_OUT/function_slice"
-step function_partition signoff_step signoff/hll_partition.toml --only lock,design,bench \
+step function_partition signoff_step signoff/hll_partition.toml --only lock,design,bench,coverage \
     --out "$SIGNOFF_OUT/function_partition"
 
 # Partition flow through global placement, with its gate
