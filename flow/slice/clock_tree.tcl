@@ -70,11 +70,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 # about 20 ps ahead of the partitions' registers at SS, and routing adds about
 # 8 ps more, while the partition pins' sink delay is met. Each leaf buffer
 # gets a twin between it and its flops, and clock gates and partition pins stay
-# on the leaf itself, so the flops behind a gate are delayed once.
+# on the leaf itself, so the flops behind a gate are delayed once. The ingress
+# flops keep the early clock: their key inputs have no hold budget, so every
+# ps of their clock costs hold buffers on each of the 1,040 key bits.
 set leaves {}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![regexp {^(DFF|SDF)} $cell]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    if {[string match u_ingress.* [get_full_name $cell]]} continue
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set delayed_leaves 0
