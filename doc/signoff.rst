@@ -7,8 +7,9 @@ sign-off command at every level and every check of the project's own passes.
 ``make signoff`` builds both levels from the checkout to GDS, runs the command
 on the partition and then on the slice, and then runs the project's checks on
 the same layouts. Its last lines give one line per item and either
-``SIGNED OFF`` or ``NOT SIGNED OFF``. It takes about an hour on 10 threads
-(``SIGNOFF_THREADS``).
+``SIGNED OFF`` or ``NOT SIGNED OFF``. In run r06 the command took 17 minutes
+on the partition and 22 on the slice with 10 threads (``SIGNOFF_THREADS``),
+and the project's checks 7 minutes.
 
 The command's configurations are in ``signoff/``: ``hll_partition.toml`` and
 ``hll_slice.toml`` include the locked limits of each level. Each level's run

@@ -579,22 +579,23 @@ Netlist simulations
 
 Two benches of their own run on the netlists (``make scan-shift-partition``,
 ``scan-shift-slice``, ``reset-sim-partition`` and ``reset-sim-slice``). The
-scan bench traces every chain of the placed netlist, checks its length against
+scan bench traces every chain of the netlist, checks its length against
 the stitch report and shifts walking-one, alternating and random patterns
-through it with ``scan_en`` held high. The reset bench starts the synthesized
-netlists from unknown values and fails on any control output that is unknown
-after the reset is released. Both pass at both levels, and both fail on broken
-netlist copies (swapped chain flops, a tied scan input, crossed partition
-chains, a removed reset).
+through it with ``scan_en`` held high. The reset bench starts the netlists
+from unknown values and fails on any control output that is unknown after the
+reset is released. The landing checks run them on the placed partition and the
+synthesized netlists, and ``make signoff`` on the routed netlists of both
+levels. Both pass at both levels (run r06), and both fail on broken netlist
+copies (swapped chain flops, a tied scan input, crossed partition chains, a
+removed reset).
+
+The sign-off command's gate-level check runs the bench on the synthesized and
+routed netlists of each level, from random starts and from all ones. It passed
+22 of 22 runs at both levels in run r06.
 
 Not verified yet
 ================
 
-* Gate-level simulation of the slice. The sign-off run of the partition (run
-  r02) passed every bench run on the partition's synthesized and routed
-  netlists, from three random starts and from all ones, with the rest of the
-  slice as RTL. The slice's own netlists have not been simulated with the
-  bench yet.
 * Clock crossings with delays. All runs are zero-delay, and the two seeds give
   two phases of ``clk_reg`` against ``clk_core``. Synchronizer uncertainty is
   not modelled, so the windows in which either outcome is allowed are

@@ -18,3 +18,6 @@ r03,d67a6d5,hll_slice,routed (sign-off),+62.4,0,+7.9 (FF),0,0,,29053,"sign-off F
 r03,d67a6d5,hll_slice + 8 x hll_partition,flat timing,+28.8,0,+7.9 (FF),,,,,"both levels extracted; S0-S1 hold +22.2, S6-S7 hold +29.5 at FF"
 r04,c94b418,hll_partition,sign-off,+6.1,0,+3.8 (FF),0,0,2988,19306,"SIGNOFF PASS; mutants 86.7%, lines and branches 100%"
 r05,1a5eb47,hll_slice,sign-off,+62.4,0,+7.9 (FF),0,0,3712.5,29053,"sign-off FAIL on ir (6.62% VDD, 6.61% VSS at the partitions) and record; figures recorded"
+r06,c690a5a,hll_partition,sign-off,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"SIGNOFF PASS with supply pads; IR 0.86%; utilization 53.9%; skew 25.5 ps"
+r06,7e49cf1,hll_slice,sign-off,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"SIGNOFF PASS; IR 0.91%; skew 35.2 ps; figures recorded; 2,130 flops on delayed leaves"
+r06,7e49cf1,hll_slice + 8 x hll_partition,flat timing,+33.2,0,+6.5 (FF),,,,,"both levels on sign-off parasitics; S0-S1 hold +31.2, S6-S7 hold +30.1 at FF; all own checks pass"

@@ -17,17 +17,17 @@ hll_partition,wire_length_um,120554
 hll_slice,bench_keys_per_cycle,16
 hll_slice,bench_lanes,16
 hll_slice,bench_latency_cycles,8
-hll_slice,cell_area_um2,3712.51
+hll_slice,cell_area_um2,3811.18
 hll_slice,core_area_um2,99687.3
 hll_slice,die_area_um2,99687.3
 hll_slice,excepted_endpoints,363
 hll_slice,exceptions,19
-hll_slice,hold_slack_ns,0.007879
+hll_slice,hold_slack_ns,0.006442
 hll_slice,ingest_keys_per_lane_cycle,1
 hll_slice,max_delays_ns,0.943
 hll_slice,period_ns,0.943
-hll_slice,power_mw,321.67
-hll_slice,setup_slack_ns,0.06241
-hll_slice,synth_cells,15253
+hll_slice,power_mw,322.608
+hll_slice,setup_slack_ns,0.042756
+hll_slice,synth_cells,15515
 hll_slice,timed_endpoints,17678
-hll_slice,wire_length_um,525025
+hll_slice,wire_length_um,540216

@@ -101,7 +101,9 @@ for line in "${results[@]}"; do
 done
 echo "  clock_tree_slew          not run: the constraints set no clock-path slew limit"
 echo "$passed passed, $failed failed"
-if [ $failed -eq 0 ]; then
+if [ "${1:-}" = "--checks-only" ]; then
+    [ $failed -eq 0 ] && echo "OWN CHECKS PASS: the sign-off command was not run here" || echo "OWN CHECKS FAIL"
+elif [ $failed -eq 0 ]; then
     echo "SIGNED OFF: every level gives SIGNOFF PASS and every own check passes"
 else
     echo "NOT SIGNED OFF"
