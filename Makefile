@@ -12,16 +12,18 @@ include flow/flat.mk
 include flow/level_checks.mk
 include flow/clock_checks.mk
 include flow/kit_update.mk
+include flow/eco.mk
 
 .PHONY: all
 all: partition slice
 
-# Every level through GDS, judged by the sign-off command, then the project's
-# own checks. SIGNOFF_THREADS sets the command's thread count.
+# Every level through GDS and its kit update ECO, judged by the sign-off
+# command, then the project's own checks. SIGNOFF_THREADS sets the command's
+# thread count.
 SIGNOFF_THREADS ?= 8
 
 .PHONY: signoff signoff-checks signoff-faults
-signoff: partition slice
+signoff: partition slice kit-update eco-partition eco-slice
 	@BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
 # The own checks alone, on the last sign-off run's exports
@@ -29,5 +31,6 @@ signoff-checks:
 	@BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh --checks-only
 
 # Each own check on bad inputs, which it must reject
-signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault
+signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault \
+	eco-check-fault
 	@echo "PASS: every own check failed on its bad inputs"

@@ -4,15 +4,19 @@ Hooking-HLL slice sign-off
 
 The slice is signed off when ``make signoff`` gives ``SIGNOFF PASS`` from the
 sign-off command at every level and every check of the project's own passes.
-``make signoff`` builds both levels from the checkout to GDS, runs the command
-on the partition and then on the slice, and then runs the project's checks on
+``make signoff`` builds both levels from the checkout to GDS, derives the kit
+update's views and runs the ECO on each level, runs the command on the
+partition, the slice and the two ECOs, and then runs the project's checks on
 the same layouts. Its last lines give one line per item and either
 ``SIGNED OFF`` or ``NOT SIGNED OFF``. In run r06 the command took 17 minutes
 on the partition and 22 on the slice with 10 threads (``SIGNOFF_THREADS``),
 and the project's checks 7 minutes.
 
 The command's configurations are in ``signoff/``: ``hll_partition.toml`` and
-``hll_slice.toml`` include the locked limits of each level. Each level's run
+``hll_slice.toml`` include the locked limits of each level, and
+``hll_partition_eco.toml`` and ``hll_slice_eco.toml`` judge the kit update's ECO
+of each level with the same limits, the derived views and a table of what the
+ECO must leave as frozen. Each level's run
 writes its report and its exports (netlist, DEF, parasitics per corner) to
 ``build/signoff/<level>/``, and the project's checks read those exports, so
 that both judge the same extraction.
@@ -76,6 +80,13 @@ signoff-faults`` runs each on bad inputs, which it must reject.
        and the partitions' flops
      - the clock tree budgets of the specification
      - as above
+
+   * - ``eco``
+     - banned instances left by the kit update's ECO, the share of frozen
+       standard cells that keep their cell and place, and the macros' places
+     - 0, 85%, unchanged
+     - a banned cell planted in the ECO's layout, cells moved until 80.6%
+       are kept
 
 The kit update's derived views have a check of their own (``make kit-update``),
 which fails on a banned cell left in a view or a capacitance not raised by 12%

@@ -1069,3 +1069,27 @@ To keep the ECO within 85%, the share of the banned cell classes is measured in
 every netlist from the first synthesis on and is held near 10% or below. The
 carry-save trees on ``FAx1`` and ``HAxp5`` serve this, since mapped as XOR pairs
 they would be about 27% of the partition in XOR-type cells.
+
+.. list-table:: Replacement of the banned cells
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Banned cell
+     - Replacement, in the same threshold flavour
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - the x1 size, same pins
+   * - ``AOI`` and ``OAI`` of three or more groups
+     - the ``AO`` or ``OA`` cell of the same groups, which keeps the banned
+       cell's name and place, and an x1 inverter on its output
+   * - ``AOI311``, ``AOI321``; ``OAI311``
+     - ``AO31`` or ``AO32`` with a ``NOR2``; ``OA31`` with a ``NAND2``, because
+       the kit has no ``AO311``, ``AO321`` or ``OA311``
+   * - ``OAI321``, ``OAI322``
+     - ``OA331`` or ``OA332`` with one input on two pins, then an inverter
+
+Timing is then repaired with the derived Liberty at SS and FF and the derived
+layer values, by sizing up and buffering only. Every unchanged frozen cell is
+locked while the new and resized cells are legalized, and the changed nets are
+routed again incrementally. ``make eco-partition`` and ``make eco-slice`` run
+the ECO, and ``make eco-check`` counts the banned instances left and the frozen
+standard cells that keep their cell and place.

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 BUILD=$(realpath -m "${BUILD:-build}")
 THREADS=${THREADS:-8}
-LEVELS=${LEVELS:-"hll_partition hll_slice"}
+LEVELS=${LEVELS:-"hll_partition hll_slice hll_partition_eco hll_slice_eco"}
 SIGNOFF_OUT=$BUILD/signoff
 CHECKS=$BUILD/signoff_checks
 PARTITION=$BUILD/hll_partition
@@ -52,7 +52,8 @@ step() {
     fi
 }
 
-# Judge each level with the sign-off command, partition first
+# Judge each level with the sign-off command, partition first, then the ECO
+# of each on the kit update
 if [ "${1:-}" != "--checks-only" ]; then
     for level in $LEVELS; do
         log=$SIGNOFF_OUT/$level.log
@@ -92,6 +93,9 @@ step layout_slice make --no-print-directory LEVEL_BUILD="$CHECKS/layout" level-c
 clocks="CLOCK_BUILD=$CHECKS/clocks CLOCK_PARTITION_EXPORT=$SIGNOFF_OUT/hll_partition CLOCK_SLICE_EXPORT=$SIGNOFF_OUT/hll_slice"
 step clocks_partition make --no-print-directory $clocks clock-check-partition
 step clocks_slice make --no-print-directory $clocks clock-check-slice
+
+# Banned cells and kept instances of the kit update's ECO
+step eco make --no-print-directory eco-check
 
 # Summary
 echo
