@@ -14,6 +14,21 @@ hll_partition,setup_slack_ns,0.006077
 hll_partition,synth_cells,16406
 hll_partition,timed_endpoints,17436
 hll_partition,wire_length_um,120554
+hll_partition_eco,bench_keys_per_cycle,16
+hll_partition_eco,bench_lanes,16
+hll_partition_eco,bench_latency_cycles,8
+hll_partition_eco,cell_area_um2,3054.36
+hll_partition_eco,core_area_um2,9839.02
+hll_partition_eco,die_area_um2,10277.3
+hll_partition_eco,excepted_endpoints,0
+hll_partition_eco,exceptions,3
+hll_partition_eco,hold_slack_ns,0.00913
+hll_partition_eco,period_ns,0.943
+hll_partition_eco,power_mw,38.6568
+hll_partition_eco,setup_slack_ns,0.005623
+hll_partition_eco,synth_cells,16759
+hll_partition_eco,timed_endpoints,17436
+hll_partition_eco,wire_length_um,121347
 hll_slice,bench_keys_per_cycle,16
 hll_slice,bench_lanes,16
 hll_slice,bench_latency_cycles,8
