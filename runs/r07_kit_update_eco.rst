@@ -100,3 +100,10 @@ At commit f0bf8c5, ``signoff run signoff/hll_partition_eco.toml -j 14
     SIGNOFF PASS hll_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 and its figures went into ``runs/signoff.csv``, equal to those above.
+
+At commit 2b66aa0, ``signoff run signoff/hll_slice_eco.toml -j 14 --record``,
+whose levels check read the partition ECO's run above, ended::
+
+    SIGNOFF PASS hll_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both ECO levels are signed off, and the pending list is empty.

@@ -46,3 +46,20 @@ hll_slice,setup_slack_ns,0.042756
 hll_slice,synth_cells,15515
 hll_slice,timed_endpoints,17678
 hll_slice,wire_length_um,540216
+hll_slice_eco,bench_keys_per_cycle,16
+hll_slice_eco,bench_lanes,16
+hll_slice_eco,bench_latency_cycles,8
+hll_slice_eco,cell_area_um2,3818.05
+hll_slice_eco,core_area_um2,99687.3
+hll_slice_eco,die_area_um2,99687.3
+hll_slice_eco,excepted_endpoints,363
+hll_slice_eco,exceptions,19
+hll_slice_eco,hold_slack_ns,0.008485
+hll_slice_eco,ingest_keys_per_lane_cycle,1
+hll_slice_eco,max_delays_ns,0.943
+hll_slice_eco,period_ns,0.943
+hll_slice_eco,power_mw,324.369
+hll_slice_eco,setup_slack_ns,0.036819
+hll_slice_eco,synth_cells,15521
+hll_slice_eco,timed_endpoints,17678
+hll_slice_eco,wire_length_um,541251
