@@ -23,3 +23,9 @@ name = "clk_core"
 modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 54% utilization, as frozen: 104.000 x 98.820 um
+[[goal]]
+figure = "die_area_um2"
+min = 10250
+max = 10305

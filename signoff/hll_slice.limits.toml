@@ -72,3 +72,9 @@ min = 0.9375
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# Outline, as frozen: 462.672 x 215.460 um, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 99400
+max = 99950
