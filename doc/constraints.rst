@@ -286,7 +286,23 @@ arcs, so that this path is seen. For ``key_ready``, the 943 ps bound less the
 470 ps output delay leaves 473 ps from ``rst_core_n`` to the port. The source
 then sees ready low at its first edge a full cycle after the reset is asserted.
 
-The same cannot be done for ``reg_ack``. Its output delay (1,800 ps) is longer
-than the longest maximum delay that the specification allows (943 ps), so any
-bound would leave a negative time. That one path is cut, and its delay is not
-checked.
+For ``reg_ack`` the path from ``rst_reg_n`` is cut for setup, and the
+reason lies in the circuit. The path is the set arc of the register reset
+synchronizer's second flop and one AND gate. The requester samples ``reg_ack``
+on ``clk_reg``, and the assertion of ``rst_reg_n`` can fall anywhere in that
+cycle. At the first ``clk_reg`` edge after the assertion, the requester
+therefore sees either the acknowledge of an access that the port performed
+before the reset, or 0. Both are legal port states. An access that the
+port takes at that edge is never acknowledged, because ``reg_ack`` is gated
+by the synchronizer's output from then on, and the registers' synchronous
+reset follows one edge later. The only requirement is that ``reg_ack`` is low at the
+edge after that, which holds if the path is shorter than one ``clk_reg``
+cycle less the 1,800 ps output delay (2,200 ps). A maximum delay cannot state
+this, because the tool adds the output delay to the bound and no bound up to
+943 ps (the longest that the specification allows) leaves a positive time.
+
+``make reset-ack-delay`` times this path on the routed slice at SS, with
+every other constraint of the functional mode, and fails if it exceeds
+2,200 ps. ``make signoff`` runs it, and ``make reset-ack-delay-fault`` shows it
+failing on a longer output delay and on constraints without the exception.
+The delay of each sign-off run is in its record.

@@ -507,8 +507,12 @@ assert both resets together.
    * - Port
      - Behaviour
    * - ``reg_ack``
-     - falls in the cycle in which ``rst_reg_n`` is asserted. No access is
-       acknowledged while the reset lasts
+     - falls in the cycle in which ``rst_reg_n`` is asserted, through one
+       set arc and one gate from the reset input. At the first ``clk_reg``
+       edge after the assertion you see either the acknowledge of an access
+       that was performed before the reset, or 0, and from the next edge on
+       you see 0. An access that the port takes at that first edge is lost
+       with the reset. No access is acknowledged while the reset lasts
    * - ``reg_rdata``
      - 0 from the first synchronous reset edge. It is valid only while
        ``reg_ack`` is 1

@@ -114,3 +114,39 @@ flat-timing-fault:
 		echo "flat fault: FAIL: missing parasitics passed"; exit 1; fi
 	@grep "FAIL: missing input" $(FLAT_BUILD)/fault/no_parasitics.log | head -2
 	@echo "flat fault: PASS: both bad inputs failed"
+
+# Delay from rst_reg_n to reg_ack on the routed slice at SS, which must leave
+# the register port's output delay within one clk_reg cycle
+RESET_ACK_BUILD := $(FLAT_BUILD)/reset_ack
+RESET_ACK_OUTPUT_DELAY ?= 1800
+RESET_ACK_SDC ?= constraints/hll_slice/func.sdc
+RESET_ACK_PARTITION_LIB ?= $(abspath $(BUILD))/hll_partition/views/hll_partition_SS.lib
+reset_ack_env = RESET_ACK_REPORT=$(1)/reset_ack.rpt RESET_ACK_CORNER=SS RESET_ACK_ROOT=$(CURDIR) \
+	RESET_ACK_SDC=$(abspath $(2)) RESET_ACK_OUTPUT_DELAY=$(RESET_ACK_OUTPUT_DELAY) \
+	RESET_ACK_LIBERTY='$(call flat_liberty,SS) $(RESET_ACK_PARTITION_LIB)' \
+	RESET_ACK_NETLIST=$(FLAT_SLICE_NETLIST) RESET_ACK_SPEF=$(call flat_slice_spef,SS)
+
+.PHONY: reset-ack-delay reset-ack-delay-fault
+reset-ack-delay: $(call flat_sequential,SS)
+	@echo "reset to reg_ack: timing at SS"
+	@mkdir -p $(RESET_ACK_BUILD)
+	@$(call reset_ack_env,$(RESET_ACK_BUILD),$(RESET_ACK_SDC)) \
+		$(call layout,scripts/reset_ack_delay.tcl,$(RESET_ACK_BUILD)/reset_ack.log)
+	@tail -1 $(RESET_ACK_BUILD)/reset_ack.log
+
+# Give the check a 4,000 ps output delay, then constraints without the
+# exception, and expect both runs to fail
+reset-ack-delay-fault:
+	@mkdir -p $(RESET_ACK_BUILD)/fault
+	@echo "reset to reg_ack fault: output delay of a whole clk_reg cycle"
+	@if $(MAKE) --no-print-directory RESET_ACK_BUILD=$(RESET_ACK_BUILD)/fault/long_budget \
+		RESET_ACK_OUTPUT_DELAY=4000 reset-ack-delay > $(RESET_ACK_BUILD)/fault/long_budget.log 2>&1; then \
+		echo "reset to reg_ack fault: FAIL: a path longer than its budget passed"; exit 1; fi
+	@grep "^FAIL" $(RESET_ACK_BUILD)/fault/long_budget.log | head -1
+	@echo "reset to reg_ack fault: constraints without the exception"
+	@grep -v "set_false_path -setup -from \[get_ports rst_reg_n\]" $(RESET_ACK_SDC) > $(RESET_ACK_BUILD)/fault/no_exception.sdc
+	@if $(MAKE) --no-print-directory RESET_ACK_BUILD=$(RESET_ACK_BUILD)/fault/no_exception \
+		RESET_ACK_SDC=$(RESET_ACK_BUILD)/fault/no_exception.sdc reset-ack-delay > $(RESET_ACK_BUILD)/fault/no_exception.log 2>&1; then \
+		echo "reset to reg_ack fault: FAIL: constraints without the exception passed"; exit 1; fi
+	@grep "FAIL" $(RESET_ACK_BUILD)/fault/no_exception.log | head -1
+	@echo "reset to reg_ack fault: PASS: both bad inputs failed"
