@@ -13,6 +13,8 @@ include flow/level_checks.mk
 include flow/clock_checks.mk
 include flow/kit_update.mk
 include flow/eco.mk
+include flow/handoff.mk
+include flow/bump_pitch.mk
 
 .PHONY: all
 all: partition slice

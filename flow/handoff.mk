@@ -1,0 +1,242 @@
+# Hand-off views of both levels, frozen and after the kit update ECO
+
+# Uses the partition, slice, flat, kit update and ECO includes, so it comes after them
+
+HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF_WORK := $(abspath $(BUILD))/handoff_work
+HANDOFF_FLOW := flow/handoff
+HANDOFF_THREADS ?= 4
+export HANDOFF_THREADS
+HANDOFF_RUN ?= $(shell date -u +%Y%m%dT%H%M%SZ)
+HANDOFF_TOLERANCE_PS ?= 1.0
+HANDOFF_DESIGNS := frozen eco
+HANDOFF_LEVELS := hll_partition hll_slice
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# Routed databases and GDS of each design. They are read, and are not
+# prerequisites, so that the hand-off never rebuilds a level: make partition,
+# slice, eco-partition and eco-slice first.
+handoff_database_frozen_hll_partition := $(PARTITION_FINAL)/hll_partition.odb
+handoff_database_frozen_hll_slice := $(SLICE_FINAL)/hll_slice.odb
+handoff_database_eco_hll_partition := $(ECO_PARTITION_FINAL)/hll_partition.odb
+handoff_database_eco_hll_slice := $(ECO_SLICE_FINAL)/hll_slice.odb
+handoff_gds_frozen_hll_partition := $(PARTITION_FINAL)/hll_partition.gds
+handoff_gds_frozen_hll_slice := $(SLICE_FINAL)/hll_slice.gds
+handoff_gds_eco_hll_partition := $(ECO_PARTITION_FINAL)/hll_partition.gds
+handoff_gds_eco_hll_slice := $(ECO_SLICE_FINAL)/hll_slice.gds
+
+# Partition views that each slice was built and signed off on
+handoff_partition_views_frozen := $(PARTITION_VIEWS)
+handoff_partition_views_eco := $(ECO_PARTITION_VIEWS)
+
+# Layouts as DEF with their LEF, layer values and extraction rules, for
+# extraction in OpenROAD. The kit has one set of rules, so the slow, typical
+# and fast parasitics are one extraction.
+handoff_def_frozen_hll_partition := $(PARTITION_FINAL)/hll_partition.def
+handoff_def_frozen_hll_slice := $(SLICE_FINAL)/hll_slice.def
+handoff_def_eco_hll_partition := $(ECO_PARTITION_FINAL)/hll_partition.def
+handoff_def_eco_hll_slice := $(ECO_SLICE_FINAL)/hll_slice.def
+handoff_lef_frozen_hll_partition := $(PARTITION_LEF)
+handoff_lef_frozen_hll_slice := $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(PARTITION_VIEWS)/hll_partition.lef
+handoff_lef_eco_hll_partition := $(ECO_PARTITION_LEF)
+handoff_lef_eco_hll_slice := $(ECO_SLICE_LEF)
+handoff_layer_rc_frozen := $(SLICE_PLATFORM)/setRC.tcl
+handoff_layer_rc_eco := $(ECO_LAYER_RC)
+handoff_rules_frozen := $(SLICE_PLATFORM)/rcx_patterns.rules
+handoff_rules_eco := $(ECO_RULES)
+
+# Cell views at a corner. The kit's sequential views put a condition on the
+# clock gates' clock arcs, so that OpenSTA leaves the registers behind a gate
+# untimed once its enable is held at 1, as scan_en is in shift mode. They are
+# taken from copies without it, as flat timing and the sign-off command do,
+# and the copies are delivered.
+HANDOFF_ECO_SEQUENTIAL := $(HANDOFF_WORK)/liberty/eco
+handoff_eco_sequential = $(addprefix $(HANDOFF_ECO_SEQUENTIAL)/,$(notdir $(filter %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib,$(call eco_liberty,$(1)))))
+handoff_sequential_frozen = $(call flat_sequential,$(1))
+handoff_sequential_eco = $(call handoff_eco_sequential,$(1))
+handoff_cells_frozen = $(call flat_liberty,$(1))
+handoff_cells_eco = $(call handoff_eco_sequential,$(1)) $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib,$(call eco_liberty,$(1))) \
+	$(ECO_MACRO_LIB)
+
+$(HANDOFF_ECO_SEQUENTIAL)/%.lib: $(KIT_UPDATE_VIEWS)/lib/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+# Cell and macro views of a design, level and corner, with the delivered
+# copies of the sequential views and of the partition's
+#   $(call handoff_liberty,DESIGN,LEVEL,CORNER)
+handoff_liberty = $(foreach file,$(call handoff_cells_$(1),$(3)),$(if $(filter $(file),$(call handoff_sequential_$(1),$(3))),\
+	$(HANDOFF)/$(1)/cells/$(notdir $(file)),$(file))) \
+	$(if $(filter hll_slice,$(2)),$(HANDOFF)/$(1)/hll_partition/lib/hll_partition_$(3).lib)
+
+# Sign-off run of a design and level
+handoff_signoff_frozen = $(abspath $(BUILD))/signoff/$(1)
+handoff_signoff_eco = $(abspath $(BUILD))/signoff/$(1)_eco
+
+HANDOFF_INPUTS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
+	$(handoff_database_$(design)_$(level)) $(handoff_gds_$(design)_$(level)) $(handoff_def_$(design)_$(level)) \
+	$(call handoff_signoff_$(design),$(level))/report.json) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_partition_views_$(design))/hll_partition_$(corner).lib) \
+	$(handoff_partition_views_$(design))/hll_partition.lef)
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+
+.PHONY: handoff handoff-inputs handoff-layout handoff-constraints handoff-liberty handoff-copies \
+	handoff-check handoff-readback handoff-check-fault
+
+handoff: handoff-check handoff-readback
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run '$(HANDOFF_RUN)'
+	@echo "handoff: PASS, views and MANIFEST in $(HANDOFF)"
+
+# Start from an empty folder, so that every view comes from this run
+handoff-inputs:
+	@status=0; for file in $(HANDOFF_INPUTS); do \
+		test -f $$file || { echo "FAIL: $$file is missing, build it first"; status=1; }; done; exit $$status
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+
+# Netlists and the slice's abstract, one session a level
+handoff_layout_env = HANDOFF_LEVEL=$(2) HANDOFF_OUT=$(HANDOFF)/$(1)/$(2) HANDOFF_DATABASE=$(handoff_database_$(1)_$(2)) \
+	HANDOFF_ABSTRACT=$(if $(filter hll_slice,$(2)),1,0)
+
+# Parasitics, one OpenROAD session a level, as the sign-off command extracts.
+# The layout tool's extraction read the slice's setup slack 5 ps apart from it.
+handoff_extract_env = HANDOFF_LEF='$(handoff_lef_$(1)_$(2))' HANDOFF_DEF=$(handoff_def_$(1)_$(2)) \
+	HANDOFF_LAYER_RC=$(handoff_layer_rc_$(1)) HANDOFF_RULES=$(handoff_rules_$(1)) \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(2)/spef/$(2).spef
+handoff_openroad = openroad -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+handoff-layout: handoff-inputs
+	@$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
+		echo "handoff: $(design) $(level) netlists and parasitics"; \
+		$(call handoff_layout_env,$(design),$(level)) \
+			$(call layout,$(HANDOFF_FLOW)/layout.tcl,$(HANDOFF_LOGS)/$(design)_$(level)_layout.log); \
+		mkdir -p $(HANDOFF)/$(design)/$(level)/spef; \
+		$(call handoff_extract_env,$(design),$(level)) \
+			$(call handoff_openroad,$(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_LOGS)/$(design)_$(level)_extract.log); \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp $(HANDOFF)/$(design)/$(level)/spef/$(level).spef $(HANDOFF)/$(design)/$(level)/spef/$(level)_$$corner.spef; \
+		done; \
+		rm $(HANDOFF)/$(design)/$(level)/spef/$(level).spef;))
+
+# Stand-alone constraints, one session a level and mode, with every corner
+# loaded. The slice reads the partition views that it was signed off on.
+handoff_constraints_env = HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_DATABASE=$(handoff_database_$(1)_$(2)) \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(2)/spef/$(2)_SS.spef \
+	HANDOFF_SDC=$(abspath constraints/$(2)/$(3).sdc) HANDOFF_OUT_SDC=$(HANDOFF)/$(1)/$(2)/sdc/$(2)_$(3).sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)='$(call handoff_cells_$(1),$(corner)) \
+		$(if $(filter hll_slice,$(2)),$(handoff_partition_views_$(1))/hll_partition_$(corner).lib)')
+
+handoff-constraints: handoff-layout $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sequential_frozen,$(corner)) \
+		$(call handoff_sequential_eco,$(corner)))
+	@$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+		echo "handoff: $(design) $(level) $(mode) constraints"; \
+		mkdir -p $(HANDOFF)/$(design)/$(level)/sdc; \
+		$(call handoff_constraints_env,$(design),$(level),$(mode)) \
+			$(call layout,$(HANDOFF_FLOW)/constraints.tcl,$(HANDOFF_LOGS)/$(design)_$(level)_$(mode)_constraints.log); \
+		grep "reference" $(HANDOFF_LOGS)/$(design)_$(level)_$(mode)_constraints.log | sed 's/^/  /';)))
+
+# Copies of what the flows already wrote: GDS, the partition's abstract and
+# timing views, and the pin orders, with the sequential cell views
+handoff-copies: handoff-inputs $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sequential_frozen,$(corner)) \
+		$(call handoff_sequential_eco,$(corner)))
+	@$(foreach design,$(HANDOFF_DESIGNS), \
+		echo "handoff: $(design) GDS, partition views, sequential cell views and pin orders"; \
+		mkdir -p $(HANDOFF)/$(design)/cells; \
+		cp $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sequential_$(design),$(corner))) $(HANDOFF)/$(design)/cells/; \
+		$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF)/$(design)/$(level)/gds $(HANDOFF)/$(design)/$(level)/pins; \
+			cp $(handoff_gds_$(design)_$(level)) $(HANDOFF)/$(design)/$(level)/gds/;) \
+		mkdir -p $(HANDOFF)/$(design)/hll_partition/lef $(HANDOFF)/$(design)/hll_partition/lib; \
+		cp $(handoff_partition_views_$(design))/hll_partition.lef $(HANDOFF)/$(design)/hll_partition/lef/; \
+		cp $(foreach corner,$(HANDOFF_CORNERS),$(handoff_partition_views_$(design))/hll_partition_$(corner).lib) \
+			$(HANDOFF)/$(design)/hll_partition/lib/; \
+		cp $(PARTITION_FLOW)/pins/*.txt $(HANDOFF)/$(design)/hll_partition/pins/; \
+		cp $(SLICE_FLOW)/pins/*.txt $(HANDOFF)/$(design)/hll_slice/pins/;)
+
+# Slice timing views, one session a corner, on the partition views of the
+# same corner and the delivered functional constraints
+handoff_views_env = HANDOFF_LEVEL=hll_slice HANDOFF_CORNER=$(2) HANDOFF_VIEWS=$(HANDOFF)/$(1)/hll_slice/lib \
+	HANDOFF_WORK=$(HANDOFF_WORK)/views/$(1) HANDOFF_DATABASE=$(handoff_database_$(1)_hll_slice) \
+	HANDOFF_LIBERTY='$(call handoff_liberty,$(1),hll_slice,$(2))' \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/hll_slice/spef/hll_slice_$(2).spef HANDOFF_SDC=$(HANDOFF)/$(1)/hll_slice/sdc/hll_slice_func.sdc
+
+handoff-liberty: handoff-constraints handoff-copies
+	@$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS), \
+		echo "handoff: $(design) hll_slice timing view at $(corner)"; \
+		$(call handoff_views_env,$(design),$(corner)) \
+			$(call layout,$(HANDOFF_FLOW)/views.tcl,$(HANDOFF_LOGS)/$(design)_hll_slice_views_$(corner).log);))
+
+# Time each delivered netlist with the delivered constraints and parasitics,
+# one session a mode and corner, and compare with its sign-off run. OpenSTA
+# times them, as the sign-off command does: the layout tool's timer read
+# setup on the slice's divider paths up to 4 ps apart from it on the same files.
+HANDOFF_STA ?= sta
+HANDOFF_CHECK := $(HANDOFF_WORK)/check
+handoff_check_env = CHECK_LIBERTY='$(call handoff_liberty,$(1),$(2),$(4))' \
+	CHECK_NETLIST=$(HANDOFF)/$(1)/$(2)/verilog/$(2).v CHECK_TOP=$(2) \
+	CHECK_SPEF=$(HANDOFF)/$(1)/$(2)/spef/$(2)_$(4).spef CHECK_SDC=$(HANDOFF)/$(1)/$(2)/sdc/$(2)_$(3).sdc
+
+# A session that fails leaves no result, which the comparison fails
+#   $(call handoff_time,RESULT_FOLDER,DESIGN,LEVEL,MODE,CORNER,ENVIRONMENT)
+handoff_time = mkdir -p $(1)/$(2)/$(3); rm -f $(1)/$(2)/$(3)/$(4)_$(5).result; \
+	$(6) CHECK_RESULT=$(1)/$(2)/$(3)/$(4)_$(5).result \
+	$(HANDOFF_STA) -no_init -exit scripts/handoff_timing.tcl > $(1)/$(2)/$(3)/$(4)_$(5).log 2>&1
+
+handoff_compare = python3 scripts/handoff_slack.py --results $(1) --tolerance $(HANDOFF_TOLERANCE_PS) \
+	$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
+		--signoff $(design)/$(level)=$(call handoff_signoff_$(design),$(level))/report.json))
+
+handoff-check: handoff-liberty
+	@rm -rf $(HANDOFF_CHECK)
+	@$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
+		echo "handoff: timing $(design) $(level) from the delivered views"; \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+			( $(call handoff_time,$(HANDOFF_CHECK),$(design),$(level),$(mode),$(corner),\
+				$(call handoff_check_env,$(design),$(level),$(mode),$(corner))) ) & ) wait;)))
+	@mkdir -p $(HANDOFF)/reports
+	@$(call handoff_compare,$(HANDOFF_CHECK)) | tee $(HANDOFF)/reports/timing_check.rpt; exit $${PIPESTATUS[0]}
+
+# Read each view back: the LEF into the layout tool, the GDS into KLayout and
+# the timing views into OpenSTA. The timing check reads the rest.
+HANDOFF_READBACK := $(HANDOFF_WORK)/readback
+handoff-readback: handoff-liberty
+	@mkdir -p $(HANDOFF)/reports $(HANDOFF_READBACK)
+	@$(foreach design,$(HANDOFF_DESIGNS), \
+		echo "handoff: reading back the $(design) LEF and GDS"; \
+		HANDOFF_LEF='$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(ECO_MACRO_LEF) $(HANDOFF)/$(design)/hll_partition/lef/hll_partition.lef \
+			$(HANDOFF)/$(design)/hll_slice/lef/hll_slice.lef' HANDOFF_RESULT=$(HANDOFF_READBACK)/$(design)_lef.txt \
+			$(call layout,$(HANDOFF_FLOW)/readback.tcl,$(HANDOFF_LOGS)/$(design)_readback.log); \
+		klayout -zz -r scripts/handoff_gds.py -rd partition=$(HANDOFF)/$(design)/hll_partition/gds/hll_partition.gds \
+			-rd slice=$(HANDOFF)/$(design)/hll_slice/gds/hll_slice.gds -rd result=$(HANDOFF_READBACK)/$(design)_gds.txt \
+			> $(HANDOFF_LOGS)/$(design)_gds.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(design)_gds.log; exit 1; }; \
+		HANDOFF_LIBERTY='$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+			$(HANDOFF)/$(design)/$(level)/lib/$(level)_$(corner).lib))' HANDOFF_RESULT=$(HANDOFF_READBACK)/$(design)_liberty.txt \
+			$(HANDOFF_STA) -no_init -exit $(HANDOFF_FLOW)/liberty.tcl > $(HANDOFF_LOGS)/$(design)_liberty.log 2>&1 \
+			|| { tail -20 $(HANDOFF_LOGS)/$(design)_liberty.log; exit 1; };)
+	@python3 scripts/handoff_readback.py --handoff $(HANDOFF) --readback $(HANDOFF_READBACK) \
+		$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
+			--signoff $(design)/$(level)=$(call handoff_signoff_$(design),$(level))/report.json)) $(HANDOFF_DESIGNS) \
+		| tee $(HANDOFF)/reports/readback.rpt; exit $${PIPESTATUS[0]}
+
+# Time the frozen partition with a wrong corner's cell views and with the
+# ECO's parasitics. The target passes only if the comparison fails on both.
+HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+handoff-check-fault:
+	@test -f $(HANDOFF)/frozen/hll_partition/sdc/hll_partition_func.sdc || { echo "FAIL: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_FAULT)
+	@echo "handoff: timing the frozen partition at SS with the TT cell views"
+	@$(call handoff_time,$(HANDOFF_FAULT)/corner,frozen,hll_partition,func,SS,\
+		$(call handoff_check_env,frozen,hll_partition,func,SS) CHECK_LIBERTY='$(call handoff_liberty,frozen,hll_partition,TT)') || true
+	@echo "handoff: timing the frozen partition at SS with the ECO's parasitics"
+	@$(call handoff_time,$(HANDOFF_FAULT)/parasitics,frozen,hll_partition,func,SS,\
+		$(call handoff_check_env,frozen,hll_partition,func,SS) CHECK_SPEF=$(HANDOFF)/eco/hll_partition/spef/hll_partition_SS.spef) || true
+	@status=0; for fault in corner parasitics; do \
+		python3 scripts/handoff_slack.py --results $(HANDOFF_FAULT)/$$fault --tolerance $(HANDOFF_TOLERANCE_PS) --only func/SS \
+			--signoff frozen/hll_partition=$(call handoff_signoff_frozen,hll_partition)/report.json > $(HANDOFF_FAULT)/$$fault.txt 2>&1; \
+		exit_code=$$?; \
+		if [ $$exit_code = 1 ] && grep -q "^FAIL" $(HANDOFF_FAULT)/$$fault.txt; then \
+			echo "PASS: the $$fault fault fails the comparison: $$(grep -m1 '^FAIL' $(HANDOFF_FAULT)/$$fault.txt)"; \
+		else \
+			echo "FAIL: the $$fault fault gives exit $$exit_code"; status=1; \
+		fi; \
+	done; exit $$status
