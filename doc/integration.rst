@@ -1,0 +1,559 @@
+====================================
+Hooking-HLL slice integration guide
+====================================
+
+The Hooking-HLL slice, ``hll_slice``, is a hardened ASAP7 block that counts
+distinct 64-bit keys on sixteen lanes at 1.06 GHz and passes the hash of every
+key on to the hash-partition stage. It holds eight hardened copies of
+``hll_partition`` in two rows of four, the ingress strip along its west edge,
+the egress strip along its east edge, and the merge, estimate and register
+port logic in its centre channels. Keys enter on the west edge and hashes
+leave on the east edge. You place it as one block, feed its supply on M9, and
+connect its ports as described here.
+
+Every measured figure below names the run that made it. Runs r06 (both levels signed
+off, RTL freeze) and r07 (the kit update's ECO of both levels) are the
+sign-off runs. Run r10 is the bump pitch estimate of this guide.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff/``: the GDS, the LEF
+abstract, Liberty timing views at SS, TT and FF, the routed netlist, a netlist
+for LVS with power pins and physical cells, SPEF for each corner, stand-alone
+SDC files for each mode and level, the pin orders, and a MANIFEST that names
+every file. Take the file names from the MANIFEST.
+
+The register file macros inside the partitions, ``fakeregfile_128x64``, have
+no layout, so their cells are empty in the GDS. Your chip-level DRC and LVS
+must treat them as black boxes, as the slice's own sign-off did.
+
+Outline and placement
+=====================
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Item
+     - Value
+     - Run
+   * - outline (core equals die)
+     - 462.672 x 215.46 um, 99,687 um^2
+     - r06
+   * - signal routing inside
+     - M1 to M7
+     - r06
+   * - supply straps
+     - M8 and M9 over the whole outline
+     - r06
+   * - signal pins
+     - M6 on the west and east edges, M7 on the north and south edges
+     - r06
+   * - halo for your cells and rails
+     - 0.54 um on every side
+     -
+   * - routing keep-out for your nets
+     - M1 to M9 over the whole outline
+     -
+
+Place the slice R0 or MX. MX keeps the keys on the west edge and the hashes on
+the east edge, and moves the register port, clocks and resets to the south
+edge and the scan ports to the north edge. MY and R180 would turn the key
+ports to the east and the hash ports to the west, against the flow of the
+keys. R90 and R270 are not allowed, because they would put the pins and the
+straps across their layers' directions.
+
+The slice's rows and its M1 and M2 rails run to the outline. Keep your cells,
+taps and rails 0.54 um (two rows, ten sites) away from it, which is the halo
+the slice keeps around its own partitions. A rail of yours that met a slice
+rail of the other polarity would short.
+
+Route no net of yours over the slice. It uses M1 to M7 for its own signals
+and M8 and M9 for its supply straps, and the only connection from above is the
+supply on M9.
+
+The pins lie on the kit's M6 and M7 tracks (pitch 0.064 um). In R0 they stay
+on your tracks when the slice's lower left corner is on a multiple of
+0.064 um in x and y. In MX the M6 pins move with the height, so the lower edge
+must lie 0.060 um above a multiple of 0.064 um.
+
+Ports
+=====
+
+The port list, widths and uses are in the *Hooking-HLL slice interface*,
+section *Slice ports*. The order of the pins along each edge is in the pin
+order files of the hand-off.
+
+.. list-table:: Pin edges (run r06)
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Placement
+   * - west
+     - M6
+     - ``key_valid``, ``key_data``, ``key_ready`` (1,056 pins)
+     - 0.128 um apart in two groups, y 36.304 to 103.760 um for the lanes of
+       the south row and 113.296 to 180.752 um for the north row
+   * - east
+     - M6
+     - ``hash_valid``, ``hash_data`` (1,040 pins)
+     - 0.128 um apart, y 36.816 to 103.248 um and 113.808 to 180.240 um
+   * - north
+     - M7
+     - ``rst_reg_n``, ``clk_reg``, register port, ``clk_core``
+       (75 pins)
+     - 0.933 um apart, x 196.752 to 265.808 um, centred on the centre column
+       channel. ``clk_core`` is at x 230.352 um
+   * - north
+     - M7
+     - ``rst_core_n``
+     - x 3.984 um, over the west strip
+   * - south
+     - M7
+     - ``scan_in``, ``scan_out``, ``scan_en`` (75 pins)
+     - 5.956 um apart, x 10.960 to 451.664 um, each column's chains in front
+       of it
+
+The north half of the west and east edges carries lanes 0, 1, 4, 5, 8, 9, 12
+and 13, the lanes of the partitions in the north row, and the south half
+carries the others. Within each half, the same bit of the corresponding lanes
+of the four partitions stands together, and the order is given bit by bit in
+the pin order files.
+
+Port budgets
+------------
+
+Every port delay counts from the mean arrival of its clock at the slice's own
+registers, not from the clock port. At SS that arrival is 283.0 ps after the
+``clk_core`` port and 82.3 ps after the ``clk_reg`` port (run r06, see
+`Clocks`_). An input delay is the time your side may take, from that
+arrival, until the data is at the slice's pin. An output delay is the time
+your side needs after the data leaves the slice's pin. All minimum delays are
+0 ps.
+
+.. list-table:: Port budgets, ``func`` mode
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``key_valid``, ``key_data``
+     - ``clk_core``
+     - 400 ps
+     -
+   * - ``key_ready``
+     - ``clk_core``
+     -
+     - 470 ps
+   * - ``hash_valid``, ``hash_data``
+     - ``clk_core``
+     -
+     - 450 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 1,600 ps
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 1,800 ps
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 25% of the period
+     - 25% of the period
+
+The budgets hold in ``shift`` mode too, where both clocks run at 10 ns. The
+periods are 943 ps for ``clk_core`` and 4.0 ns for ``clk_reg``, with 28 ps of
+setup and 8 ps of hold uncertainty, and the two clocks are asynchronous. The
+document *Timing constraints*, sections *Clocks and modes* and *Slice ports*,
+describes the constraints behind these figures.
+
+Clocks
+======
+
+``clk_core`` enters at the middle of the north edge and runs down the centre
+column channel to the partitions and the strips. ``clk_reg`` drives only the
+register port at the north end of that channel. Both trees are inside the
+slice, so you deliver each clock to its pin only.
+
+.. list-table:: Insertion delay and skew
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk_core``, port to the slice's own flops, mean (min to max)
+     - 283.0 ps (264.8 to 300.1)
+     - 175.4 ps (161.4 to 187.6)
+     - r06
+   * - ``clk_core``, port to each partition's flops, mean
+     - 289.2 to 291.1 ps
+     - 177.9 to 184.2 ps
+     - r06
+   * - ``clk_reg``, port to its flops, mean (min to max)
+     - 82.3 ps (81.3 to 83.5)
+     - 49.9 ps (49.0 to 51.3)
+     - r06
+   * - ``clk_core`` skew over every flop, partitions included (limit 60 ps)
+     - 45.7 ps
+     - 35.2 ps
+     - r06
+   * - ``clk_reg`` skew (limit 40 ps)
+     - 2.6 ps
+     - 2.5 ps
+     - r06
+   * - partitions' flops after the slice's own, mean (limit 30 ps)
+     - +6.9 ps
+     - +5.2 ps
+     - r06
+   * - mean arrival after the ECO, ``clk_core`` and ``clk_reg``
+     - 284.4 ps, 82.6 ps
+     - 176.2 ps, 50.1 ps
+     - r07
+
+At TT the sign-off command reads a mean arrival of 214.1 ps for ``clk_core``
+and 61.7 ps for ``clk_reg`` (run r06).
+
+The port budgets assume that your flops on the other side of each port are
+clocked at the slice's mean arrival. A clock of yours that arrives later at a
+launching flop, or earlier at a capturing flop, takes the difference from the
+budget of that port. Hold at the slice's inputs is met for data that changes
+no earlier than the mean arrival (minimum delay 0 ps), so a launching flop of
+yours must not be clocked earlier than that by more than its own clock to
+output and wire delay. Balance your tree to the insertion delay above, at
+both corners.
+
+Latency
+=======
+
+A key accepted at ``clk_core`` edge t has its hash on ``hash_valid`` and
+``hash_data`` after edge t+7, and your stage samples it at edge t+8. The
+latency is 8 cycles on every one of the sixteen lanes, and the bench measured
+8 as both the least and the most in runs r06 and r07. The downstream stages
+run the lanes in lockstep and rely on this, so keep the same number of
+registers on every lane between your key source and the west edge, and
+between the east edge and the hash-partition stage. The hash port has no
+ready, so your stage must take a hash in every cycle in which ``hash_valid``
+is 1.
+
+Supply
+======
+
+The slice takes VDD and VSS on M9 only. Its M9 straps run the full height of
+the outline, and the M8 straps below them cross the whole width and land on
+the partitions' supply pads.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Layer
+     - Straps
+     - Run
+   * - M9, vertical
+     - 43 of each rail, 1.6 um wide, every 10.8 um. VSS centred at x = 5.4 um
+       + 10.8 k, VDD at x = 8.0 um + 10.8 k (k = 0 to 42), the full height.
+       These are the supply pins
+     - r06
+   * - M8, horizontal
+     - 1.6 um wide, VSS and VDD alternating every 5.535 um (11.07 um for
+       each rail), over the partitions' supply pads
+     - r06
+
+Sign-off fed every M9 strap along its whole length as an ideal supply. You
+must do the same: your grid above M9, or your redistribution layer, must reach
+every strap of both rails along its length. The drop limits are shares of the
+specification's 3% for each rail, and the two levels' drops add:
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Level
+     - Limit
+     - Frozen design (r06)
+     - After the ECO (r07)
+   * - ``hll_partition``
+     - 2.0%
+     - 0.86% (VSS), VDD 0.56%
+     - 0.87% (VSS), VDD 0.57%
+   * - ``hll_slice``
+     - 1.0%
+     - 0.91% (VDD), VSS 0.66%
+     - 0.92% (VDD), VSS 0.67%
+
+These are at TT with the workload's power. Your grid and package are not
+counted in the 3%. The slice has less than 0.1 points of margin.
+
+Bump pitch
+----------
+
+Bumps that land on the M9 straps themselves, with no layer above to spread
+their current, must stand close together. Run r10 fed the routed slice from
+square arrays of 10 um bumps on M9, one array for each rail with the other
+rail's array half a pitch away, and took each rail at the worse of two
+placements of the arrays. Each partition drew the 38.45 mW of its own
+sign-off run at its pads.
+
+The flow's own estimate cannot give the pitch directly. It reads 3.01% (VDD)
+and 3.69% (VSS) even with the straps fed along their length, mostly because
+it runs at SS (0.63 V) with default switching activity, which gives the
+slice's own cells 35.7 mW against the 15.0 mW of the workload at TT. What the
+estimate does give is how much a bump array raises the drop over straps
+fed along their length. That ratio, applied to the sign-off drop of the
+frozen slice (0.91% VDD, 0.66% VSS), gives the column on the right:
+
+.. list-table:: Bump pitch (run r10)
+   :header-rows: 1
+   :widths: 18 28 26 28
+
+   * - Pitch of each rail
+     - Flow's estimate at SS, VDD and VSS
+     - Ratio to straps fed along their length, VDD and VSS
+     - Scaled to sign-off, VDD and VSS (estimate)
+   * - straps
+     - 3.01%, 3.69%
+     - 1.00, 1.00
+     - 0.91%, 0.66%
+   * - 54 um
+     - 6.23%, 6.91%
+     - 2.07, 1.87
+     - 1.88%, 1.24%
+   * - 40 um
+     - 5.04%, 5.05%
+     - 1.67, 1.37
+     - 1.52%, 0.91%
+   * - 30 um
+     - 4.18%, 4.84%
+     - 1.39, 1.31
+     - 1.26%, 0.87%
+   * - 25 um
+     - 3.70%, 4.52%
+     - 1.23, 1.22
+     - 1.11%, 0.81%
+   * - 20 um
+     - 3.63%, 4.05%
+     - 1.20, 1.10
+     - 1.09%, 0.73%
+   * - 15 um
+     - 3.28%, 3.87%
+     - 1.09, 1.05
+     - 0.99%, 0.70%
+
+Bumps of 10 um landing on the straps therefore keep the slice within 1% only
+at a pitch of 15 um or less for each rail. The same ratio on the ECO's drop
+(run r07) gives 0.998% on VDD. At any coarser pitch you must spread the bump
+current over every strap above M9, as sign-off assumed. The partition's drop
+adds to these figures.
+
+Power
+=====
+
+The sign-off command computes power at TT with the activity of the bench's
+workload at the signed-off periods. The register file macros have a typical
+Liberty view only, so every figure that contains them is an estimate.
+
+.. list-table:: Power at TT
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Frozen (r06)
+     - ECO (r07)
+     - Rests on the register file's view
+   * - whole slice
+     - 322.6 mW
+     - 324.4 mW
+     - yes
+   * - eight partitions
+     - 307.6 mW
+     - 309.3 mW
+     - yes
+   * - each partition
+     - 38.45 mW
+     - 38.66 mW
+     - yes
+   * - register file macros of one partition
+     - 27.15 mW
+     - 27.15 mW
+     - yes
+   * - the slice's own cells
+     - 15.0 mW
+     - 15.1 mW
+     - no
+   * - the slice's own clock tree
+     - 1.67 mW
+     - 1.69 mW
+     - no
+
+The activity comes from a simulation without cell delays, so glitch power is
+not counted.
+
+Scan
+====
+
+The slice has 37 chains. ``scan_in[4p+c]`` and ``scan_out[4p+c]`` carry chain
+c of partition p, and bits 32 to 36 carry the slice's own chains. A chain is
+clocked by ``clk_core`` or by ``clk_reg``, never both. The register file
+macros are in no chain, and nine synchronizer flops of the slice are left out:
+the four reset synchronizer stages, whose cell has no scan form, and the first
+stage of each of the five data synchronizers, whose captured value cannot be
+predicted.
+
+.. list-table:: Chains (run r06)
+   :header-rows: 1
+   :widths: 24 14 16 46
+
+   * - Bits
+     - Clock
+     - Flops
+     - Output
+   * - 4p, 4p+1, 4p+2
+     - ``clk_core``
+     - 941 each
+     - inverted
+   * - 4p+3
+     - ``clk_core``
+     - 938
+     - true
+   * - 32, 33, 34
+     - ``clk_core``
+     - 798 each
+     - true
+   * - 35
+     - ``clk_core``
+     - 797
+     - inverted
+   * - 36
+     - ``clk_reg``
+     - 113
+     - inverted
+
+The ECO replaced no flop, so the chains stay as in the frozen design (run
+r07).
+
+.. list-table:: Scan modes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mode
+     - Settings
+   * - ``shift``
+     - ``scan_en`` = 1, ``rst_core_n`` and ``rst_reg_n`` held at 1, both
+       clocks at 10 ns (100 MHz), scan port delays 2,500 ps
+   * - ``func``
+     - ``scan_en`` = 0. The scan ports are still timed, at 25% of each
+       chain clock's period (236 ps for ``clk_core``, 1,000 ps for
+       ``clk_reg``)
+
+Clock gates are held open in shift through their scan enable. The longest
+chain needs 941 shift cycles, 9.41 us at 10 ns.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each is
+released through a synchronizer in its own domain. Both clocks must run
+while either reset is asserted, and at power-on you assert both together.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Reset
+     - Minimum
+     - After release
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - ``key_ready`` is 1 from the 134th ``clk_core`` edge, when every
+       partition has cleared its macros
+   * - ``rst_reg_n``
+     - 8 ``clk_reg`` cycles
+     - a held request is performed at the fourth ``clk_reg`` edge
+
+Each count can be one edge later where the release falls in the
+synchronizer's recovery window. ``key_ready`` and ``reg_ack`` fall as soon as
+their reset is asserted, before any clock edge.
+
+The path from ``rst_reg_n`` to ``reg_ack`` is not bounded by a maximum delay,
+because a bound would include the port's output delay of 1,800 ps. Your side
+samples ``reg_ack`` on ``clk_reg``, and it must be low at the second edge after
+the assertion, which holds while the path is shorter than 2,200 ps (one
+``clk_reg`` period less the output delay). The path's delay at SS on the
+routed slice is DELAY ps (run r08).
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on ``clk_reg``. Its
+registers are word-indexed on ``reg_addr`` and hold an identifier, the swap
+control, the status flags, the 48-bit estimate and the parity count. The
+protocol, the register map and the swap and estimate sequence are in the
+*Hooking-HLL slice interface*, section *Register port*, and the behaviour of
+the ports during each reset in section *Resets at the ports* of the same
+document.
+
+Kit update ECO
+==============
+
+The kit update removes AOI and OAI cells of three or more input groups,
+``XOR2xp5``, ``XNOR2xp5`` and SLVT sequential cells, and adds 12% capacitance
+on M1 to M4. The ECO replaces each banned instance in the frozen routed
+layout, repairs timing and reroutes the changed nets, and keeps the outline,
+pins, pin order, macros and clock tree. Both levels gave SIGNOFF PASS after it
+(run r07).
+
+.. list-table:: What the ECO changes (run r07)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change
+   * - GDS, routed netlist, LVS netlist
+     - in the slice 9 banned cells replaced, 57 cells added, 97 resized and
+       69 moved; in each partition 677 replaced, 376 added, 933 resized and
+       451 moved. 99.7% of the slice's and 95.6% of the partition's frozen
+       cells keep their cell and place
+   * - LEF
+     - none: outline, pins and pin order as frozen
+   * - Liberty
+     - timing of the ECO layout: slice setup slack +36.8 ps at SS (was
+       +42.8 ps), hold +8.5 ps at FF (was +6.4 ps)
+   * - SPEF
+     - extracted with the kit update's rules, 12% more capacitance on M1 to
+       M4
+   * - SDC
+     - none, the same constraints
+   * - power and drop
+     - 324.4 mW, slice drop 0.92% (see `Power`_ and `Supply`_)
+
+The specification's section *Kit update and ECO* gives the replacement of
+each banned cell.
+
+Estimated and not verified
+==========================
+
+* Power, and the drop that follows from it, rest on the register file's
+  typical-only view and on an activity without cell delays.
+* The register file macros are timed from their typical view with 10% derate
+  at every corner.
+* The bump pitch of run r10 scales the flow's own estimate to the sign-off
+  drop. Neither model includes your grid, the bumps' own resistance or the
+  package.
+* The drop is static. Dynamic drop and current density were not checked.
+* The sign-off DRC deck ran on 207 of the slice's 1,034 windows, drawn at
+  random (run r06). The kit has no LVS deck, so LVS traced metal and vias to the cells'
+  pins without extracting devices.
+* The register file macros have no layout, so neither DRC nor LVS saw inside
+  them.
+* The hand-off views were not checked by a sign-off run of their own.
+* ``make signoff`` has not yet run whole from an empty build folder at one
+  commit. Its parts ran in runs r06 and r07.
