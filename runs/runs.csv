@@ -23,3 +23,5 @@ r06,7e49cf1,hll_slice,sign-off,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"SIGNOFF PASS;
 r06,7e49cf1,hll_slice + 8 x hll_partition,flat timing,+33.2,0,+6.5 (FF),,,,,"both levels on sign-off parasitics; S0-S1 hold +31.2, S6-S7 hold +30.1 at FF; all own checks pass"
 r07,f0bf8c5,hll_partition_eco,sign-off,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"SIGNOFF PASS with --record; 677 banned replaced, 0 left; 95.6% of frozen cells kept; IR 0.87%"
 r07,2b66aa0,hll_slice_eco,sign-off,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"SIGNOFF PASS with --record; 9 banned replaced, 0 left; 99.7% of frozen cells kept; IR 0.92%; levels read the partition ECO's run"
+r09,9f9ca71,hll_partition + hll_slice,hand-off views,,,,,,,,"frozen and ECO views of both levels; 48 slacks within 0.31 ps of sign-off with the delivered SDC and SPEF"
+r10,9f9ca71,hll_slice,bump pitch estimate,,,,,,,,"flow's drop estimate from M9 bump arrays of 10 um; within 1% at 15 um pitch or less, scaled to sign-off"
