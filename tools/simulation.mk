@@ -134,3 +134,56 @@ reset-sim-fault: $(RESET_PARTITION_NETLIST) $(RESET_SLICE_NETLIST) $(SIM_CELLS)/
 	@echo "reset: slice with that partition"
 	@$(call reset_run,$(RESET_BUILD)/fault/hll_partition_noreset.v $(RESET_SLICE_NETLIST),$(RESET_BUILD)/fault/slice,-DSLICE); \
 	$(call reset_fault_verdict,missing reset of init_done)
+
+# Clock crossings with a random synchronizer delay
+
+CROSSING_BUILD   ?= $(abspath $(BUILD))/crossing
+CROSSING_THREADS ?= 4
+CROSSING_RUNS    ?=
+CROSSING_SEEDS   ?=
+SWEEP            ?= short
+CROSSING_FLAGS   := -nospecify --threads 1 --build-threads 0 --timescale 1ns/1ps --cache $(CROSSING_BUILD)/cache \
+	-I tb -I rtl --top hll_slice_tb
+
+# The slice's RTL with the synchronizer model in place of its own
+$(CROSSING_BUILD)/bench.f: designs/hll_slice.json sim/hll_sync.v scripts/crossing_sweep.py
+	@python3 scripts/crossing_sweep.py files --design $< --replace rtl/hll_sync.v=sim/hll_sync.v \
+		--add $(SIM_MACRO) --out $@
+
+# Run the sweep on one file list. The script exits 3 when a bench fails and
+# with any other non-zero status when a run could not finish.
+#   $(call crossing_sweep,FILE_LIST,FOLDER,SIZE,OPTIONS,TARGET)
+crossing_sweep = python3 scripts/crossing_sweep.py sweep --size $(3) --jobs $(CROSSING_THREADS) --out $(2) $(4) \
+	--repeat "make $(5) SWEEP=$(3)" -- $(POPPY) sim $(CROSSING_FLAGS) -f $(SIM_CELLS)/cells.f -f $(1)
+
+.PHONY: crossing-sweep crossing-sweep-fault
+
+crossing-sweep: $(CROSSING_BUILD)/bench.f $(SIM_CELLS)/cells.f
+	@echo "crossing: $(SWEEP) sweep with the synchronizer model"
+	@$(call crossing_sweep,$<,$(CROSSING_BUILD)/$(SWEEP),$(SWEEP),\
+		$(if $(CROSSING_RUNS),--runs $(CROSSING_RUNS)) $(if $(CROSSING_SEEDS),--seeds $(CROSSING_SEEDS)),crossing-sweep)
+
+# Take the third stage off the completion toggle's synchronizer in a copy of
+# the register port. A core reset during a pass can then complete the pass
+# instead of aborting it, when the draw delays core_down and not the toggle.
+# Ideal synchronizers do not show this, because both then arrive on one edge.
+CROSSING_FAULT := $(CROSSING_BUILD)/fault
+
+$(CROSSING_FAULT)/hll_register_port.v: rtl/hll_register_port.v
+	@mkdir -p $(@D)
+	@sed 's/hll_sync #(.STAGES(3)) u_toggle_sync/hll_sync #(.STAGES(2)) u_toggle_sync/' $< > $@
+	@grep -q 'STAGES(2)) u_toggle_sync' $@ || { echo "crossing: no toggle synchronizer in $<"; rm $@; exit 1; }
+
+$(CROSSING_FAULT)/bench.f: designs/hll_slice.json sim/hll_sync.v scripts/crossing_sweep.py \
+		$(CROSSING_FAULT)/hll_register_port.v
+	@python3 scripts/crossing_sweep.py files --design $< --replace rtl/hll_sync.v=sim/hll_sync.v \
+		--replace rtl/hll_register_port.v=$(CROSSING_FAULT)/hll_register_port.v --add $(SIM_MACRO) --out $@
+
+# Run reset_phases alone, on all the long sweep's seeds, because it sees the
+# fault in only about one seed of three
+crossing-sweep-fault: $(CROSSING_FAULT)/bench.f $(SIM_CELLS)/cells.f
+	@echo "crossing: reset_phases on a register port whose toggle has two synchronizer stages"
+	@$(call crossing_sweep,$<,$(CROSSING_FAULT)/long,long,\
+		--runs reset_phases $(if $(CROSSING_SEEDS),--seeds $(CROSSING_SEEDS)),crossing-sweep-fault); status=$$?; \
+	if [ $$status = 3 ]; then echo "PASS: two-stage toggle found by the crossing sweep"; \
+	else echo "FAIL: two-stage toggle missed (sweep status $$status)"; exit 1; fi
