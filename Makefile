@@ -34,5 +34,5 @@ signoff-checks:
 
 # Each own check on bad inputs, which it must reject
 signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault \
-	eco-check-fault
+	eco-check-fault crossing-sweep-fault
 	@echo "PASS: every own check failed on its bad inputs"

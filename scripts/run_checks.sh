@@ -45,6 +45,9 @@ step function_slice signoff_step signoff/hll_slice.toml --only lock,design,bench
 step function_partition signoff_step signoff/hll_partition.toml --only lock,design,bench,coverage \
     --out "$SIGNOFF_OUT/function_partition"
 
+# Clock crossings of the RTL with a random synchronizer delay, short sweep
+step crossing_sweep make BUILD="$BUILD" CROSSING_THREADS="$THREADS" SWEEP=short crossing-sweep
+
 # Partition flow through global placement, with its gate
 step partition_gate make BUILD="$BUILD" TOOL_THREADS="$THREADS" partition-gate
 
