@@ -52,15 +52,32 @@ step() {
     fi
 }
 
+# Build every level to GDS, then the kit update and the ECO of each level.
+# A stage that fails stops the run, since nothing after it can be judged.
+if [ "${1:-}" != "--checks-only" ]; then
+    for target in partition slice kit-update eco-partition eco-slice; do
+        echo "== make $target"
+        start=$SECONDS
+        make --no-print-directory BUILD="$BUILD" "$target" > "$CHECKS/make_$target.log" 2>&1 || {
+            echo "   FAIL ($((SECONDS - start)) s), last lines of $CHECKS/make_$target.log:"
+            tail -15 "$CHECKS/make_$target.log" | sed 's/^/   | /'
+            echo "NOT SIGNED OFF: make $target failed"
+            exit 1
+        }
+        echo "   done ($((SECONDS - start)) s)"
+    done
+fi
+
 # Judge each level with the sign-off command, partition first, then the ECO
-# of each on the kit update
+# of each on the kit update. SIGNOFF_FLAGS adds --record or --release.
 if [ "${1:-}" != "--checks-only" ]; then
     for level in $LEVELS; do
         log=$SIGNOFF_OUT/$level.log
-        echo "== signoff $level"
-        signoff run "signoff/$level.toml" -j "$THREADS" --out "$SIGNOFF_OUT/$level" > "$log" 2>&1
+        echo "== signoff $level ${SIGNOFF_FLAGS:-}"
+        start=$SECONDS
+        signoff run "signoff/$level.toml" -j "$THREADS" ${SIGNOFF_FLAGS:-} --out "$SIGNOFF_OUT/$level" > "$log" 2>&1
         verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
-        echo "   ${verdict:-no verdict line in $log}"
+        echo "   ${verdict:-no verdict line in $log} ($((SECONDS - start)) s)"
         if [[ $verdict == "SIGNOFF PASS"* ]]; then
             result "signoff $level" pass "$verdict"
         else
@@ -81,9 +98,17 @@ reset="RESET_BUILD=$CHECKS/reset RESET_PARTITION_NETLIST=$CHECKS/scan/hll_partit
 step reset_partition make --no-print-directory $reset reset-sim-partition
 step reset_slice make --no-print-directory $reset reset-sim-slice
 
+# Clock crossings of the RTL with a random synchronizer delay, long sweep
+step crossing_sweep make --no-print-directory CROSSING_BUILD="$CHECKS/crossing" CROSSING_THREADS="$THREADS" \
+    SWEEP=long crossing-sweep
+
 # Flat timing on the sign-off command's extraction of each level
 step flat_timing make --no-print-directory FLAT_BUILD="$CHECKS/flat" FLAT_THREADS="$THREADS" \
     FLAT_PARTITION_EXPORT="$SIGNOFF_OUT/hll_partition" FLAT_SLICE_EXPORT="$SIGNOFF_OUT/hll_slice" flat-timing
+
+# Delay from rst_reg_n to reg_ack on the routed slice
+step reset_ack make --no-print-directory FLAT_BUILD="$CHECKS/flat" FLAT_SLICE_EXPORT="$SIGNOFF_OUT/hll_slice" \
+    RESET_ACK_PARTITION_LIB="$PARTITION/views/hll_partition_SS.lib" reset-ack-delay
 
 # Floorplan, Vt share, chains and banned cells of each routed level
 step layout_partition make --no-print-directory LEVEL_BUILD="$CHECKS/layout" level-checks-partition
