@@ -39,7 +39,7 @@
     "data": ["tests/cases", "model/bias_table.hex"],
     "instance": "dut.u_partition_0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=hotspot", "+test=epochs", "+test=swap_traffic", "+test=refused", "+test=parity +corrupt_ns=1000", "+test=estimate", "+test=reset_alone +seed=1", "+test=reset_alone +seed=2", "+test=reset_phases", "+test=reset_crossing"]
+    "plusargs": ["+test=workload +macro_counts_ns=2900", "+test=hotspot", "+test=epochs", "+test=swap_traffic", "+test=refused", "+test=parity +corrupt_ns=1000", "+test=estimate +corrupt_parity_ns=0", "+test=reset_alone +seed=1", "+test=reset_alone +seed=2", "+test=reset_phases", "+test=reset_crossing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hll_model.py",

@@ -140,9 +140,11 @@ Testbench runs are named by their ``test`` plusarg.
      - The latency goal read ``bench_latency_cycles``, which only the workload
        run reports.
      - minor
-     - The goal is on ``bench_max_latency_cycles``, and the testbench fails when
-       lanes differ.
-     - every testbench run, ``test=workload``
+     - The goal is on ``bench_max_latency_cycles``, at most 9 cycles. Every
+       testbench run prints ``max_latency_cycles``, the largest latency over
+       all its lanes, and the goal reads the workload run's value. Every run
+       also fails by itself when lanes differ or a latency exceeds 9.
+     - every testbench run
    * - R14
      - A pass limit of 540 cycles was looser than the required 520 or so.
      - minor

@@ -33,11 +33,13 @@ Clocks and resets
 ``clk_core`` runs at the period given by ``+period_ns`` (0.943 ns by default).
 ``clk_reg`` runs at 4.0 ns, and its first edge is placed at
 0.611 + 0.173 x (seed mod 13) ns, so that other seeds see other phases of
-the two clocks. A run starts with both resets asserted together, as at
-power-on, releases the core reset first and then the register-side reset,
-waits for ``key_ready``, checks ``ID`` and waits until ``STATUS`` reads 0.
-A watchdog fails the run after 150 us of simulated time (``+watchdog_ns``
-changes it).
+the two clocks. ``+reg_phase_ps=N`` delays that first edge by N ps more (0 to
+3,999), so that you can sweep the phase at one seed. No run sets it. A run
+starts with both resets asserted together, as at power-on, releases the core
+reset first and then the register-side reset, waits for ``key_ready``, checks
+``ID`` and waits until ``STATUS`` reads 0. A watchdog fails the run after
+150 us of simulated time (``+watchdog_ns`` changes it). The estimate run moves
+the limit on by 600 ns for each of its saturation passes.
 
 Lane driver and hash checker
 ----------------------------
@@ -60,7 +62,8 @@ The checks below are active in all runs.
      - ``hash_data`` equals fmix64 of the key accepted on the same lane, in
        acceptance order
    * - hash latency
-     - the same on all lanes and for all keys, at most 9 cycles
+     - the same on all lanes and for all keys, at most 9 cycles. The
+       largest latency seen on any lane is printed as ``max_latency_cycles``
    * - lost or extra hash
      - each accepted key gives a hash within the latency, and no hash
        appears without an accepted key
@@ -109,7 +112,82 @@ same.
 A ``+corrupt_ns`` run inverts the same bit in the scoreboard that the macro
 model inverts (bit 0 of word 5, field 0, in all 64 macros) and marks those
 fields bad. A later update of such a field clears the mark, because the bank
-rewrites its parity.
+rewrites its parity. From the time given by ``+corrupt_parity_ns`` the macro
+model returns every word it reads with the parity bit of all eight fields
+inverted, and the scoreboard then counts every field of a pass as bad.
+
+Macro model checks
+------------------
+
+The simulation model of the sketch macro, ``sim/fakeregfile_128x64.v``,
+checks the accesses at its own pins. These checks therefore also run on the
+flattened netlist of the mutant runs, where the assertions and binds of the
+RTL are gone, and in the gate-level benches. A broken rule ends the run with
+``$error``.
+
+.. list-table:: Macro model checks
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Check
+   * - clock pulses
+     - ``rclk`` pulses only at edges at which ``ren_in`` is 1, and ``wclk``
+       only where ``wen_in`` is 1. A reset forces both clock gates of a macro
+       open together, so an edge with the port's enable at 0 is allowed only
+       when the other port of the macro pulses at the same time
+   * - first access after a reset edge
+     - an edge at which both ports pulse with their enables at 0 can only be
+       a reset edge. The next access of the macro must then be a clear,
+       because no update is taken and no pass runs until the clear that
+       follows a reset is done
+   * - clear order
+     - a clear is a write of all 56 field bits. After a clear of word 0, words
+       1 to 127 are cleared in order, each as the next write of the macro
+   * - updates around a clear
+     - no update (a write with a partial mask) reaches a macro from 3 edges
+       before its clear of word 0 until its clear of word 127
+
+The last rule follows from the specification, sections *Drain* and *Pass
+controller*. ``drained`` rises at the edge of the last old-epoch write at the
+earliest. The pass controller registers ``drained`` before it sets
+``merge_start``, and the partition samples that at the next edge, reads word
+0 one edge later and clears it one edge after that. The clear of word 0 is
+therefore at least 4 edges after the last update of the old set. The design
+takes 6. The merge and the reset's clear both write words 0 to 127 in this
+order, and no update is formed during the reset's clear.
+
+A netlist that starts from random or all-ones values can write any word
+before the reset has acted, so all rules but the first apply only once the
+macro has seen one complete clear of words 0 to 127, which the first reset
+gives. In scan shift mode both clock gates of a macro are open at every edge
+and no such clear is completed. The scan and reset benches pass with the
+checks in place at both levels (see *Netlist simulations*).
+
+``+macro_counts_ns=T`` makes every macro print its clock edges and accesses
+on each port at T ns. The workload run prints them at 2,900 ns, after its
+last pass. The figures are from the slice's sign-off run (see *Results*):
+
+.. list-table:: Macro clock edges in the workload run, over the 64 macros
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Port
+     - Edges
+     - Accesses
+     - Edges without an access
+   * - read (``rclk``, ``ren_in``)
+     - 417 to 1,023
+     - 370 to 976
+     - 47 in every macro, all in the power-on reset
+   * - write (``wclk``, ``wen_in``)
+     - 545 to 1,151
+     - 544 to 1,150
+     - 1 in every macro, at the first edge of that reset
+
+During the reset the write port clears word 0 at every edge, so its edges
+are accesses, and the read port idles behind its forced gate. Every other
+edge of both ports carries an access.
 
 
 Runs
@@ -126,11 +204,12 @@ of the final run (see *Results*).
      - What it checks
      - Passes
      - Time (us)
-   * - ``test=workload``
+   * - ``test=workload +macro_counts_ns=2900``
      - all lanes offer a uniform random key in each cycle. Over a window of
        2,000 cycles, which holds a swap under traffic and its pass, the slice
        must accept at least 0.9375 keys per lane and cycle. The epoch filled
-       in the window is then merged, and all lanes must show the same latency
+       in the window is then merged, and all lanes must show the same latency.
+       The macros print their clock and access counts at 2,900 ns
      - 2
      - 3
    * - ``test=hotspot``
@@ -173,13 +252,14 @@ of the final run (see *Results*).
        and the count are cleared, and a third pass is clean
      - 3
      - 4
-   * - ``test=estimate``
+   * - ``test=estimate +corrupt_parity_ns=0``
      - 9 key sets and 75 register-by-register sketches from the reference model
        (see *Reference model*), each through the slice and one pass, then the
        rank windows and the shared registers (see *Rank and merge order
-       checks*)
-     - 88
-     - 92
+       checks*). Every read has broken parity, which must not move the
+       estimates (see *Parity saturation*)
+     - 88 + 171
+     - 188
    * - ``test=reset_alone`` with seeds 1 and 2
      - a core reset alone, 16 cycles long at a random time during a pass, with
        register reads going on (``CORE_DOWN``, ``ABORTED``, estimate and
@@ -214,12 +294,33 @@ word order, so that the last keys taken are those that the merge reads first.
 Local lane 1 sends its own pool to bank 0 at half rate, so the bank-0 FIFO of
 local lane 0 builds up a backlog. The ``SWAP`` write is raised at the first falling
 ``clk_core`` edge after the last fresh key is taken, without waiting for a
-falling ``clk_reg`` edge, so every fresh key is in the old epoch. Local lane 1
-then offers only its pool at full rate, and its new-epoch updates share the
-bank with the backlog while it drains. Both pools are sent again after the
-window. A pass that starts before the backlog is written loses fresh keys,
-which changes V. The two epochs after the backlog swaps are merged as well,
-because an update written after its word was cleared shows only there.
+falling ``clk_reg`` edge, so every fresh key is in the old epoch. Until the
+request has crossed, local lane 0 goes on sending its pool at full rate and
+local lane 1 at half rate. The bank-0 FIFO of local lane 0 therefore still
+holds old-epoch updates when the first new-epoch update of local lane 1
+reaches the bank, which is the moment at which an early ``drained`` can
+rise. Both pools are sent again after the window. An old-epoch update that
+is written after ``drained`` has risen breaks the macro model's rule on
+updates around a clear. A pass that starts before the backlog is written
+also loses fresh keys, which changes V, and the two epochs after the backlog
+swaps are merged as well, because an update written after its word was
+cleared shows only there.
+
+Parity saturation
+-----------------
+
+The estimate run starts with ``+corrupt_parity_ns=0``, so every macro read
+returns its word with all eight parity bits inverted, and each pass finds
+32,768 bad fields. The specification merges a bad field with its value as
+read, so the estimates are unchanged, and each pass adds 255 to
+``PARITY_COUNT``. The count passes 16,384 at the 65th pass and stands at
+22,440 after the 88 estimate passes. 171 idle passes follow, each checked
+like the others for ``PARITY_COUNT`` and ``STATUS``. The count reaches 65,535
+at the 169th and keeps that value for the last two. An idle pass costs as
+much simulation time as a busy one, so the estimate passes are counted
+towards the 257 passes that saturation needs. The idle passes add 96 us of
+simulated time, and the run took 26.1 s in the slice's sign-off run against
+11.6 s before (see *Results*).
 
 Rank and merge order checks
 ---------------------------
@@ -307,9 +408,9 @@ Printed figures
 ===============
 
 Each run prints its progress, one line for each pass with the estimate, the
-parity errors and the time for which ``BUSY`` was set, and ends with the
-number of passes and keys it checked. The sign-off command collects these
-figures:
+parity errors and the time for which ``BUSY`` was set (for every 32nd of the
+saturation passes only the count), and ends with the number of passes and
+keys it checked. The sign-off command collects these figures:
 
 .. list-table:: Figures
    :header-rows: 1
@@ -318,9 +419,12 @@ figures:
    * - Figure
      - Value
      - Meaning
-   * - ``latency_cycles``
+   * - ``max_latency_cycles``
      - 8
-     - largest key-to-hash latency seen, in ``clk_core`` cycles (all runs)
+     - largest key-to-hash latency seen on any lane, in ``clk_core`` cycles.
+       Every run prints it. The sign-off command reports the workload run's
+       value as ``bench_max_latency_cycles``, whose goal is at most 9, and the
+       largest over the runs as ``bench_max_max_latency_cycles``
    * - ``keys_per_cycle``
      - 16.000
      - keys accepted per cycle by the slice in the workload window, against
@@ -341,35 +445,30 @@ and branch coverage of the RTL.
    :widths: 30 20 20 30
 
    * - Measure
-     - Before the five added table cases
+     - Before the saturation passes
      - Final run
      - Bar
    * - lines
-     - 99.55% (663 of 666)
+     - 100% (666 of 666)
      - 100% (666 of 666)
      - 90%
    * - branches
-     - 98.42% (312 of 317)
      - 99.37% (315 of 317)
+     - 100% (317 of 317)
      - 90%
 
-The lines that were missed before were entries 1 to 3 of the bias table
-(``rtl/hll_bias_rom.v``). E_raw cannot fall below 2,953 (all registers zero),
-so these entries are reached only through bits 14:9 of an E_raw above 32,767,
-whose bias is not used. Five table cases now address entries 0 to 4 in this
-way.
+Entries 1 to 3 of the bias table (``rtl/hll_bias_rom.v``) are reached only
+through bits 14:9 of an E_raw above 32,767, whose bias is not used, because
+E_raw cannot fall below 2,953 (all registers zero). Five table cases address
+entries 0 to 4 in this way.
 
-Two branches cannot be reached in this testbench:
-
-* the saturation of a pass's error count at 255 (``rtl/hll_merge_unit.v``,
-  line 198)
-* the saturation of ``PARITY_COUNT`` at 65,535 (``rtl/hll_register_port.v``,
-  line 196)
-
-Parity errors come only from the macro model's fault hook. It fires once in a
-run and breaks 32 fields in each set, so a run can see at most 64 bad fields,
-and at most 32 in one pass. The design does not read a word on the edge that
-writes it, so the model's random read data does not appear either.
+The two branches that were missed before are the saturation of a pass's
+error count at 255 (``rtl/hll_merge_unit.v``, line 198) and of
+``PARITY_COUNT`` at 65,535 (``rtl/hll_register_port.v``, line 196). The
+single fault of ``+corrupt_ns`` gives at most 32 bad fields in a pass, and
+both are now reached by the saturation passes of ``test=estimate``. The design
+does not read a word on the edge that writes it, so the model's random read
+data does not appear in any run.
 
 
 Mutants
@@ -378,6 +477,9 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, and requires a share of each to be caught by some run. A mutant is
 repeated alone with the ``.cmd`` file beside its log in ``mutants/runs/``.
+The figures are from the slice's sign-off run with ``--only
+design,bench,coverage,mutants`` of 26 December 2026. The draw is the same as
+in the first mutant run, which caught 26 of 30 and 18 of 20.
 
 .. list-table:: Mutant results
    :header-rows: 1
@@ -388,56 +490,50 @@ repeated alone with the ``.cmd`` file beside its log in ``mutants/runs/``.
      - Proved equivalent
      - Bar
    * - all
-     - 26 of 30 (86.7%)
-     - 1 more, replaced
+     - 28 of 30 (93.3%)
+     - 1 more (number 15), replaced
      - 85%
    * - control
-     - 18 of 20 (90%)
+     - 19 of 20 (95%)
      - none
      - 70%
 
-The first run and a second run with the final checks gave the same verdict
-for each of the 50 mutants.
-
-Six mutants survived. Each was worked through against the behaviour at the
-ports, and none of them can change a port value in any input sequence that
-this testbench can apply. No run was changed for them.
-
-.. list-table:: Survivors
+.. list-table:: Mutants that survived the first run
    :header-rows: 1
    :widths: 8 36 56
 
    * - Number
      - Mutant
-     - Why no run can show it
+     - Status
    * - 1
      - ``rtl/hll_register_port.v:99``, bit 14 of ``parity_count`` stuck at 0
        where the next count is formed
-     - It matters only once ``PARITY_COUNT`` has reached 16,384. A run sees at
-       most 64 parity errors (see *Coverage*), and a fault in each pass would
-       still need 65 passes of 255 errors
+     - caught by ``test=estimate``. ``PARITY_COUNT`` reads 191 after the
+       65th pass, where 16,575 is due (see *Parity saturation*)
    * - 7
      - ``rtl/hll_merge_unit.v:189``, bit 7 of ``sum_save`` inverted at each
        clocked edge outside ``clear``
-     - Zacc gains 0 or 128 with no carry, and the divisor does not see it
-       (below)
+     - survives. Zacc gains 0 or 128 with no carry, and the divisor does not
+       see it (below)
    * - 11
      - ``rtl/hll_pass_control.v:93``, the ``MERGE`` decode that flips
        ``pass_toggle`` also matches ``WAIT_LOW``
-     - The toggle would flip only if ``estimate_done`` pulsed while the
-       controller waits for the drain, which cannot happen (below)
+     - survives. The toggle would flip only if ``estimate_done`` pulsed while
+       the controller waits for the drain, which cannot happen (below)
    * - 19
      - ``rtl/hll_clock_gate.v:15``, partition 0, bank 2, read gate of
        macro A loses its reset term
-     - The gate's enable is the macro's ``ren_in`` (below)
+     - caught in every run. At the first reset edge the write port of that
+       macro pulses alone with ``wen_in`` at 0
    * - 98
      - ``rtl/hll_sketch_memory.v:32``, partition 7, bank 3, all four macro
        gates lose their reset term
-     - As for mutant 19, on the read and the write gates
+     - survives (below)
    * - 99
      - ``rtl/hll_clock_gate.v:15``, partition 2, bank 1, write gate of macro
        A always open
-     - The gate's enable is the macro's ``wen_in`` (below)
+     - caught in every run. ``wclk`` pulses with ``wen_in`` at 0 and no
+       ``rclk`` edge from the second ``clk_core`` edge on
 
 Mutant 7 changes only bit 7 of the saved row of Zacc. No register can hold
 more than 53, the highest rank. The fault hook flips bit 0, which turns 52
@@ -455,17 +551,20 @@ Mutant 11 needs ``estimate_done`` in ``WAIT_LOW``. ``estimate_done`` follows
 ``WAIT_HIGH`` started, and the controller leaves ``MERGE`` on that same
 ``estimate_done``. A core reset clears the controller and the estimate unit on
 the same edge, because both take the centre copy of the distributed reset.
-The sign-off command's proof left the mutant undecided, because the path runs through the
-partitions and the 512-word merge.
+The sign-off command's proof left the mutant undecided, because the path runs
+through the partitions and the 512-word merge.
 
-Mutants 19, 98 and 99 are on the clock gates of the sketch macros. The enable
-of each gate is the same net as the ``ren_in`` or ``wen_in`` of its port. The
-macro acts at an ``rclk`` or ``wclk`` edge only when that pin is 1, and then
-the gate is open whatever its reset term. Losing the reset term removes, and an
-always-open gate adds, only edges at which the port does nothing. No flop is
-clocked by these gates, so the reset term has nothing to reset. The sign-off
-rule that sets aside mutants that change only idle RAM pins fits all three,
-but its analysis did not finish on the slice.
+Mutants 19, 98 and 99 are on the clock gates of the sketch macros. The macro
+acts at an ``rclk`` or ``wclk`` edge only when that port's enable is 1, so the
+data are the same in every run, and only the macro model's clock rules can
+see the extra or missing edges. Mutant 99 adds write edges without a write,
+and mutant 19 takes the forced edge of a reset from the read port alone.
+Mutant 98 takes the reset term from all four gates of a bank, which removes
+the forced edges of both ports of each macro together. A missing edge at
+which the port would do nothing looks the same as a closed gate, and no flop
+is clocked by these gates, so the reset term has nothing to reset. The
+sign-off rule that sets aside mutants that change only idle RAM pins fits
+mutant 98, but its analysis did not finish on the slice.
 
 
 Partition draw
@@ -473,31 +572,30 @@ Partition draw
 
 The partition's sign-off draws its own 30 and 20 mutants and runs them in
 this testbench. The mutated module replaces ``hll_partition`` in all eight
-instances, so a mutant acts in every partition at once.
+instances, so a mutant acts in every partition at once. The figures are from
+the partition's sign-off run with ``--only design,bench,mutants`` of 26
+December 2026. The draw is the same as in the first mutant run, which
+caught 25 of 30 and 19 of 20 before the backlog swaps and the macro model
+checks were added.
 
 .. list-table:: Partition mutant results
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Draw
-     - First run
-     - With the added checks
+     - Caught
+     - Proved equivalent
      - Bar
    * - all
-     - 25 of 30 (83.3%)
-     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
+     - 1 more (number 0), replaced
      - 85%
    * - control
-     - 19 of 20 (95%)
-     - 19 of 20
+     - 20 of 20 (100%)
+     - 1 more (number 91), replaced
      - 70%
 
-The figures with the added checks come from repeating the five survivors
-alone in a rebuild of the mutant bench with the current testbench (runs
-``test=hotspot`` and ``test=estimate``). The whole draw has not been run
-again.
-
-.. list-table:: Partition survivors
+.. list-table:: Partition mutants that survived before
    :header-rows: 1
    :widths: 8 36 56
 
@@ -507,11 +605,11 @@ again.
    * - 1
      - ``rtl/hll_partition.v:148``, the epoch bit of the bank-0 FIFO head of
        local lane 0 stuck at 0 in ``queue_old``
-     - survives. Old-epoch updates in that FIFO are missed after a swap into
-       set 0 (below)
-   * - 6, 94
-     - ``rtl/hll_sketch_memory.v:32``, the reset term of a macro clock gate
-     - survive, as mutants 19 and 98 of the slice's draw
+     - caught by ``test=hotspot``, macro model rule on updates around a clear
+   * - 6
+     - ``rtl/hll_sketch_memory.v:32``, bank 3, all four macro gates lose
+       their reset term
+     - survives, as mutant 98 of the slice's draw
    * - 9
      - ``rtl/hll_rank_encoder.v:15``, bit 1 of the constant for position 19
        inverted in the encoder of local lane 1, so rank 33 becomes 35
@@ -519,34 +617,46 @@ again.
    * - 10
      - ``rtl/hll_merge_reader.v:68``, bit 7 of the next ``read_index``
        inverted
-     - survives, and no port sequence can show it (below)
+     - caught by the macro model's clear order rule, in the first pass of
+       a run
    * - 21
      - ``rtl/hll_partition.v:148``, ``~queue_empty`` stuck at 0 in
        ``queue_old`` for the bank-0 FIFO of local lane 0
-     - survives (below)
+     - caught by ``test=hotspot``, as mutant 1
+   * - 94
+     - ``rtl/hll_sketch_memory.v:32``, bank 2, the reset term of all four
+       macro gates stuck at 1, so the gates are always open
+     - caught by ``test=workload``. After the reset's clear both ports of
+       each macro pulse idle together, and the next access is a read
 
 Mutants 1 and 21 let ``drained`` rise while old-epoch updates still wait in
-the bank-0 FIFO of local lane 0. The P1 stage still holds ``drained`` low
-while it carries an old-epoch update, so the rise needs a new-epoch update of
-local lane 1 in P1 while that FIFO is not empty. New-epoch keys of local lane
-1 are taken only while ``key_ready`` is high, which limits the old backlog of
-local lane 0 at that point to about three entries. The merge reads word 0 of
-bank 0 four edges after ``drained`` rises, and these entries are written in
-time, so the backlog swaps pass with both mutants. Passes with mutant 21
-ended up to one ``STATUS`` poll earlier, so ``drained`` did rise early.
+the bank-0 FIFO of local lane 0. The rise needs a new-epoch update of local
+lane 1 in P1 while that FIFO is not empty, and the backlog swaps keep local
+lane 0 sending until that moment (see *Backlog swaps*). With either mutant an
+old update reached macro A or B of bank 0 on the edge at which the merge read
+word 0, one edge before its clear, where the specification allows no update
+within 4 edges. Mutant 1 acts only after a swap into set 0 and failed in the
+second backlog swap, and mutant 21 failed in the first.
+
+Mutant 94 looks like a reset that never ends. Both ports of the two bank-2
+macros pulse at every edge, so no edge is idle on one port alone, but an edge
+at which both ports idle is then followed by a read or an update and not by a
+clear.
 
 Mutant 10 reads the even words of banks 0 and 1, and of banks 2 and 3, in
 swapped order. All eight partitions carry it, so the eight merge streams stay
-aligned with each other, and every word is still read and cleared once. V,
-Zacc and the parity count do not depend on the order of the registers, so
-the estimate is the same. The shared-register pass would show it in one
-partition alone.
+aligned, and V, Zacc and the parity count do not depend on the order of the
+registers. The estimate is therefore the same, but bank 0's macro is cleared
+at word 1 before word 0, which the clear order rule rejects.
 
 
 Results
 =======
 
-The final run used the testbench and case files as they stand.
+The results are from the two sign-off runs of 26 December 2026 with the
+testbench as it stands: the slice's with ``--only
+design,bench,coverage,mutants`` and the partition's with ``--only
+design,bench,mutants``.
 
 .. list-table:: Final results
    :header-rows: 1
@@ -555,20 +665,27 @@ The final run used the testbench and case files as they stand.
    * - Check
      - Result
    * - design
-     - pass, 14 of 14 items, 11 runs of at most 12
+     - pass at both levels, 14 of 14 items, 11 runs of at most 12
    * - bench
-     - pass, 11 of 11 runs, clocks at 0.943 ns and 4.0 ns, reset applied
+     - pass at both levels, 11 of 11 runs, clocks at 0.943 ns and 4.0 ns,
+       reset applied
    * - simulation time
-     - 24.3 s of wall time for all runs together (21.2 s before the backlog
-       swaps, rank windows and shared registers), against 40 s
+     - 40.7 s of wall time for all runs together in the slice's run and
+       41.5 s in the partition's, over the 40 s that the sign-off command
+       notes. ``test=estimate`` took 26.1 s and 27.4 s of these, at about
+       7 us of simulated time per second. Other jobs loaded the machine in
+       both runs. An earlier slice run of this testbench, before the rule on
+       the first access after a reset edge was added, ran at about 10 us per
+       second and took 29.6 s (18.6 s for ``test=estimate``). Before the
+       saturation passes all runs took 22.9 s
    * - coverage
-     - pass, lines 100%, branches 99.37%
+     - pass, lines 100% (666 of 666), branches 100% (317 of 317)
    * - mutants
-     - slice draw, run before the added checks: pass, 26 of 30 and 18 of 20
-       caught. Partition draw: see *Partition draw*
+     - slice draw: pass, 28 of 30 and 19 of 20 caught. Partition draw: pass,
+       29 of 30 and 20 of 20 caught
    * - four-state RTL simulation
-     - all 11 runs pass, with no unknown value on the checked outputs (before
-       the added checks)
+     - not run again since the backlog swaps and the macro model checks were
+       added
 
 Since the first mutant run, ``test=workload`` fails below 0.9375 keys per lane
 and cycle, and five table cases address the bias table entries 0 to 4. They add
@@ -589,9 +706,14 @@ levels. Both pass at both levels (run r06), and both fail on broken netlist
 copies (swapped chain flops, a tied scan input, crossed partition chains, a
 removed reset).
 
+With the macro model checks added, the scan bench was run again on the
+placed netlists and the reset bench on the synthesized netlists, at both
+levels, and all four pass. The routed netlists were not simulated again.
+
 The sign-off command's gate-level check runs the bench on the synthesized and
 routed netlists of each level, from random starts and from all ones. It passed
-22 of 22 runs at both levels in run r06.
+22 of 22 runs at both levels in run r06, before the macro model checks and the
+saturation passes, and has not been run since.
 
 Not verified yet
 ================
@@ -604,3 +726,6 @@ Not verified yet
   undefined.
 * The partition on its own. It is verified only as ``u_partition_0`` inside
   the slice, with the slice's stimulus.
+* The testbench on the netlists with the macro model checks and the
+  saturation passes. The sign-off command's gate-level check repeats the
+  estimate run, now about twice as long, on each netlist.

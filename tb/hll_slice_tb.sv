@@ -84,7 +84,11 @@ module hll_slice_tb;
   real core_high_ns;
   real core_low_ns;
   real reg_phase_ns;
+  int reg_phase_ps = 0;
   longint corrupt_ns = -1;
+  longint corrupt_parity_ns = -1;
+  bit parity_broken = 1'b0;
+  real watchdog_limit_ns;
   int error_count = 0;
   int max_errors_shown = 40;
   int latency_max = 0;
@@ -130,6 +134,15 @@ module hll_slice_tb;
     core_high_ns = $itor($rtoi(core_period_ns * 500.0)) / 1000.0;
     core_low_ns = $itor($rtoi(core_period_ns * 1000.0 + 0.5)) / 1000.0 - core_high_ns;
     reg_phase_ns = 0.611 + 0.173 * (seed % 13);
+
+    // Delay the first clk_reg edge to sweep its phase against clk_core
+    if ($value$plusargs("reg_phase_ps=%d", reg_phase_ps)) begin
+      if (reg_phase_ps < 0 || reg_phase_ps > 3999) begin
+        fail($sformatf("+reg_phase_ps=%0d is outside 0 to 3999", reg_phase_ps));
+        reg_phase_ps = 0;
+      end
+      reg_phase_ns = reg_phase_ns + reg_phase_ps / 1000.0;
+    end
     fork
       forever begin
         #(core_low_ns) clk_core = 1'b1;
@@ -185,7 +198,7 @@ module hll_slice_tb;
     for (int j = 0; j < REGISTERS; j++) begin
       merged = 0;
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (sketch_bad[set][p][j])
+        if (sketch_bad[set][p][j] || parity_broken)
           parity_errors++;
         if (int'(sketch_value[set][p][j]) > merged)
           merged = int'(sketch_value[set][p][j]);
@@ -905,7 +918,14 @@ module hll_slice_tb;
 
   // End of run
   task automatic finish_run();
-    $display("FIGURE latency_cycles %0d", latency_max);
+    int counts_ns;
+
+    // Let the macro models print their counts first
+    if ($value$plusargs("macro_counts_ns=%d", counts_ns)) begin
+      while ($time <= counts_ns)
+        core_cycles(1);
+    end
+    $display("FIGURE max_latency_cycles %0d", latency_max);
     $display("%s: %0d passes and %0d keys checked", test_name, passes_checked, accepted_total);
     if (error_count == 0) begin
       $display("%s: done at %0.1f ns", test_name, $realtime);
@@ -919,13 +939,13 @@ module hll_slice_tb;
 
   `include "hll_slice_tests.svh"
 
-  // Watchdog
+  // Watchdog, whose limit a test may move later
   initial begin
-    real limit_ns;
-    if (!$value$plusargs("watchdog_ns=%f", limit_ns))
-      limit_ns = 150000.0;
-    #(limit_ns);
-    fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_limit_ns))
+      watchdog_limit_ns = 150000.0;
+    while ($realtime < watchdog_limit_ns)
+      #(watchdog_limit_ns - $realtime);
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_limit_ns));
     $display("BENCH FAIL");
     $finish;
   end
@@ -936,6 +956,14 @@ module hll_slice_tb;
       #(1.0 * corrupt_ns);
       sketch_corrupt();
       $display("%s: macro words 5 corrupted at %0.1f ns", test_name, $realtime);
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("corrupt_parity_ns=%d", corrupt_parity_ns)) begin
+      #(1.0 * corrupt_parity_ns);
+      parity_broken = 1'b1;
+      $display("every macro read has broken parity from %0.1f ns", $realtime);
     end
   end
 

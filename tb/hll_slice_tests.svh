@@ -356,6 +356,50 @@
     quiet_swap("parity pass 3");
   endtask
 
+  // Idle passes in which every field reads with broken parity, after the estimate cases. Each adds 255 to
+  // PARITY_COUNT, which stops at 65,535.
+  task automatic test_parity_saturation();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [47:0] value;
+    real waited_ns;
+    int passes;
+    if (!parity_broken) begin
+      fail("the saturation passes need +corrupt_parity_ns before the first pass");
+      return;
+    end
+
+    // Allow about 600 ns for each pass
+    passes = (65535 - expect_parity_count + 254) / 255 + 2;
+    watchdog_limit_ns = $realtime + 600.0 * passes + 10000.0;
+    $display("%s: PARITY_COUNT %0d, %0d saturation passes follow", test_name, expect_parity_count, passes);
+    for (int pass = 1; pass <= passes; pass++) begin
+      begin_pass();
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      wait_not_busy(6000.0, status, waited_ns);
+      reg_read(ADDR_PARITY_COUNT, count);
+      expect_estimate = pass_estimate;
+      expect_valid = 1'b1;
+      expect_parity = 1'b1;
+      expect_parity_count = expect_parity_count + ((pass_errors > 255) ? 255 : pass_errors);
+      if (expect_parity_count > 65535)
+        expect_parity_count = 65535;
+      passes_checked++;
+      if (pass_errors < 255)
+        fail($sformatf("saturation pass %0d: the mirror counted %0d bad fields, 255 or more expected", pass,
+                       pass_errors));
+      if (count !== 32'(expect_parity_count))
+        fail($sformatf("saturation pass %0d: PARITY_COUNT %0d, expected %0d", pass, count, expect_parity_count));
+      if (status[5:0] !== 6'h28)
+        fail($sformatf("saturation pass %0d: STATUS %h, VALID and PARITY alone expected", pass, status));
+      if (pass % 32 == 0 || pass >= passes - 2)
+        $display("%s: saturation pass %0d, PARITY_COUNT %0d", test_name, pass, count);
+    end
+    read_estimate(value);
+    if (value !== expect_estimate)
+      fail($sformatf("after the saturation passes: estimate %0d, expected %0d", value, expect_estimate));
+  endtask
+
   // Estimate corner cases from the model's key sets
   task automatic test_estimate();
     int cases;
@@ -411,6 +455,7 @@
     end
     test_rank_windows();
     test_shared_registers();
+    test_parity_saturation();
   endtask
 
   // Keys of every rank on every lane, each into its own register. All other registers are filled at rank 53,
@@ -709,9 +754,9 @@
 
     iteration = 0;
     for (int domain = 0; domain < 2; domain++) begin
-      step_count = domain ? 24 : 16;
+      step_count = domain ? 30 : 16;
       for (int step = 0; step < step_count; step++) begin
-        offset = domain ? done_ns - 44.0 + 2.0 * step : done_ns - 44.0 + 3.0 * step;
+        offset = domain ? done_ns - 56.0 + 2.0 * step : done_ns - 44.0 + 3.0 * step;
         iteration++;
         for (int i = 0; i < iteration; i++)
           push_key(i % LANES, test_random());
@@ -726,7 +771,10 @@
           wait_ready("crossing core reset");
           wait_not_busy(3000.0, status, waited_ns);
           read_estimate(value);
-          if (offset < done_ns - 36.0 && status[STATUS_ABORTED] !== 1'b1)
+          // The calibration reads the end one STATUS poll (16 ns) late when its toggle
+          // takes an extra synchronizer cycle, so an abort is required only from
+          // one poll further before that reading
+          if (offset < done_ns - 52.0 && status[STATUS_ABORTED] !== 1'b1)
             fail($sformatf("core reset %0.1f ns after the swap, well before the pass ends: STATUS %h, ABORTED expected",
                            offset, status));
           if (status[STATUS_ABORTED] === 1'b1) begin
@@ -814,13 +862,22 @@
       end
     end while (pending != 0);
 
-    // Request the swap at once, without waiting for a falling clk_reg edge
+    // Request the swap at once, without waiting for a falling clk_reg edge. Local lane 0 goes on sending its
+    // pool at full rate and local lane 1 at half rate, so that lane 0's bank-0 queue still holds old updates
+    // when the first new-epoch update of lane 1 reaches the bank.
     begin_pass();
     for (int p = 0; p < BACKLOG_PARTITIONS; p++) begin
-      odd_lane = p * LANES_PER_PARTITION + 1;
+      even_lane = p * LANES_PER_PARTITION;
+      odd_lane = even_lane + 1;
+      lane_list[even_lane].delete();
       lane_list[odd_lane].delete();
-      for (int i = 0; i < 64; i++)
+      for (int i = 0; i < 64; i++) begin
+        push_key(even_lane, pool[even_lane][i % 16]);
         push_key(odd_lane, pool[odd_lane][i % 16]);
+        push_bubble(odd_lane);
+      end
+      lane_mode[even_lane] = LANE_LIST;
+      lane_mode[odd_lane] = LANE_LIST;
     end
     reg_access(1'b1, ADDR_CONTROL, 32'h1, unused, completed, 1'b0);
     if (!completed)
