@@ -8,9 +8,9 @@ sign-off command at every level and every check of the project's own passes.
 update's views and runs the ECO on each level, runs the command on the
 partition, the slice and the two ECOs, and then runs the project's checks on
 the same layouts. Its last lines give one line per item and either
-``SIGNED OFF`` or ``NOT SIGNED OFF``. In run r06 the command took 17 minutes
-on the partition and 22 on the slice with 10 threads (``SIGNOFF_THREADS``),
-and the project's checks 7 minutes.
+``SIGNED OFF`` or ``NOT SIGNED OFF``. ``SIGNOFF_FLAGS`` passes ``--record``,
+``--release`` or both to the command, and the time of each stage is printed
+as it ends.
 
 The command's configurations are in ``signoff/``: ``hll_partition.toml`` and
 ``hll_slice.toml`` include the locked limits of each level, and
@@ -80,7 +80,19 @@ signoff-faults`` runs each on bad inputs, which it must reject.
        and the partitions' flops
      - the clock tree budgets of the specification
      - as above
-
+   * - ``crossing_sweep``
+     - the testbench on the RTL with a synchronizer model that may take each
+       change one destination cycle late, over 30 seeds and ``clk_reg``
+       phases for each of the runs that reset a domain or cross a swap
+       (*Hooking-HLL slice verification*, section *Clock crossings with
+       synchronizer delay*)
+     - every run ends in ``BENCH PASS``
+     - a completion toggle synchronizer with two stages instead of three
+   * - ``reset_ack``
+     - the delay from ``rst_reg_n`` to ``reg_ack`` on the routed slice at SS,
+       with the exception between them taken out
+     - one ``clk_reg`` cycle less the 1,800 ps output delay (2,200 ps)
+     - an output delay of a whole cycle, constraints without the exception
    * - ``eco``
      - banned instances left by the kit update's ECO, the share of frozen
        standard cells that keep their cell and place, and the macros' places

@@ -715,17 +715,215 @@ routed netlists of each level, from random starts and from all ones. It passed
 22 of 22 runs at both levels in run r06, before the macro model checks and the
 saturation passes, and has not been run since.
 
+Clock crossings with synchronizer delay
+=======================================
+
+The runs above use the RTL synchronizer, which takes a change of its input at
+the first destination edge after it, every time. A real synchronizer may take
+it one edge later, so ``make crossing-sweep`` runs the testbench again with
+the simulation model ``sim/hll_sync.v`` in place of ``rtl/hll_sync.v``. The RTL
+itself is not changed.
+
+Synchronizer model
+------------------
+
+The model has the parameter and ports of ``hll_sync``. At each destination
+edge at which ``d`` has changed since the edge before and differs from the
+first stage, the first stage takes the new value or keeps the old one, each
+with probability 1/2. A change is therefore seen one or two edges after the
+first edge that could take it, and never later. This is the one cycle of
+synchronizer uncertainty that the specification designs for (section *Core
+reset and core_down*). The other stages are plain flops. Every change is
+treated as close to the edge, so every crossing in a run is exposed to the
+extra cycle, whatever the phase.
+
+The model reads ``+sync_seed=N`` (or ``+seed=N`` if that is missing) and mixes
+it with the instance name, so each of the five synchronizers draws its own
+stream and a run repeats exactly.
+
+.. list-table:: Synchronizers in the model
+   :header-rows: 1
+   :widths: 34 18 30 18
+
+   * - Instance
+     - Signal
+     - Direction
+     - Stages
+   * - ``u_pass_control.u_req_sync``
+     - ``swap_req``
+     - ``clk_reg`` to ``clk_core``
+     - 2
+   * - ``u_register_port.u_ack_sync``
+     - ``swap_ack``
+     - ``clk_core`` to ``clk_reg``
+     - 2
+   * - ``u_register_port.u_down_sync``
+     - ``core_down``
+     - ``clk_core`` to ``clk_reg``
+     - 2
+   * - ``u_register_port.u_running_sync``
+     - ``pass_running``
+     - ``clk_core`` to ``clk_reg``
+     - 2
+   * - ``u_register_port.u_toggle_sync``
+     - ``pass_toggle``
+     - ``clk_core`` to ``clk_reg``
+     - 3
+
+The model is not a model of metastability. No flop goes to X, and the extra
+cycle is drawn for the first stage only.
+
+Seeds and phases
+----------------
+
+Each seed N gives a run three plusargs: ``+seed=N`` for the testbench's own
+streams, ``+sync_seed=N`` for the model, and ``+reg_phase_ps=P`` with
+P = 2,473 x N mod 4,000. The testbench delays the first ``clk_reg`` edge by P ps
+beyond its own start of 0.611 + 0.173 x (N mod 13) ns. The step of 2,473 ps is
+the golden ratio of the period, so consecutive seeds spread evenly over the
+whole 4 ns, with no gap above 216 ps among 30 seeds.
+
+.. list-table:: Sweep sizes
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Size
+     - Seeds
+     - Runs
+     - Time, 4 threads
+   * - ``SWEEP=short``
+     - two for each run, 101 and 102 for ``reset_alone``, 103 and 104 for
+       ``reset_phases`` and so on up to 110
+     - 10
+     - 30 s
+   * - ``SWEEP=long``
+     - 101 to 130 for every run, delays from 0.030 to 3.814 ns
+     - 150
+     - 5 min
+
+The runs are ``test=reset_alone``, ``reset_phases``, ``reset_crossing``,
+``refused`` and ``swap_traffic``, the runs that reset a domain or cross a swap
+and its result between the clocks. The landing checks run the short sweep and
+``make signoff`` runs the long one as its check ``crossing_sweep``.
+
+A run passes only if the simulator exits with 0 and the last ``BENCH`` line is
+``BENCH PASS``. A run that crashes, ends without a ``BENCH`` line or is still
+going after 600 s fails. The sweep prints one line for each run name:
+
+.. code-block:: text
+
+   reset_crossing  30 seeds, 13 passed, 17 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+
+and, for each failed seed, its first ``ERROR`` line, its log and the command
+that repeats it alone, for example:
+
+.. code-block:: sh
+
+   make crossing-sweep SWEEP=long CROSSING_RUNS=reset_crossing CROSSING_SEEDS=105
+
+Logs go to ``build/crossing/short/<run>/seed_<N>.log`` and
+``build/crossing/long/<run>/seed_<N>.log``, with ``summary.txt`` beside them.
+The simulator and its options are given in ``tools/README.rst``.
+
+Results
+-------
+
+The long sweep passes, 150 of 150 runs, on commit 6ef49a5 (``make
+crossing-sweep SWEEP=long`` on 3 threads, 820 s on a loaded machine):
+
+.. code-block:: text
+
+   reset_alone     30 seeds, 30 passed, 0 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+   reset_phases    30 seeds, 30 passed, 0 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+   reset_crossing  30 seeds, 30 passed, 0 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+   refused         30 seeds, 30 passed, 0 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+   swap_traffic    30 seeds, 30 passed, 0 failed, 30 clk_reg delays from 0.030 to 3.814 ns
+
+The first long sweep, with the testbench before that commit, failed 17 of 30
+seeds of ``test=reset_crossing``, all on one check, 41 times in all:
+
+.. code-block:: text
+
+   ERROR 23900.4 ns [reset_crossing]: core reset 486.0 ns after the swap, well before the pass ends: STATUS 00000030, ABORTED expected
+
+The run first times one quiet pass by polling ``STATUS`` (the calibration),
+and then required ``ABORTED`` for every core reset more than 36 ns before that
+time. A poll takes four ``clk_reg`` cycles, 16 ns. When the model delayed the
+calibration's toggle by one cycle, ``BUSY`` cleared just after a poll, and the
+pass read as done at 528 ns instead of 512 ns. This happened in exactly the
+17 failing seeds. The limit then moved from 476 ns to 492 ns, while the core
+still finished the pass 481 to 483 ns after the swap. In every failing case
+the core reset was asserted 1.7 to 8.7 ns after ``pass_toggle`` had flipped,
+and the register side reported the pass as complete, which the *Hooking-HLL
+slice interface* allows for a reset from 4 ``clk_core`` cycles before
+completion to 3 ``clk_reg`` cycles after (section *Where requests meet*). The
+RTL was therefore left as it is. The run now requires ``ABORTED`` only for a
+reset more than 52 ns (one more poll) before the calibrated end, and starts
+its core resets 56 ns before it, so that two of its 30 core resets still
+require the abort.
+
+You can see what the model adds on a faulty copy of the register port in which
+the completion toggle has two synchronizer stages instead of three
+(``make crossing-sweep-fault``). A core reset during a pass flips the toggle
+and raises ``core_down`` on the same edge. With ideal synchronizers both arrive
+on one ``clk_reg`` edge, so the toggle edge is still ignored. With the model,
+``core_down`` can arrive one edge after the toggle, and the pass is reported
+as complete instead of aborted.
+
+.. list-table:: Two-stage toggle
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Ideal synchronizers
+     - Synchronizer model
+   * - ``test=reset_phases``, seeds 101 to 130
+     - 30 pass
+     - 11 fail (102, 106, 108, 110, 112, 114, 122, 123, 126 to 128)
+   * - ``test=reset_crossing``, seeds 101 to 130
+     - 30 pass
+     - not used, because it fails without the fault
+   * - ``test=reset_alone``, ``refused``, ``swap_traffic``, seeds 101 to 130
+     - not run
+     - 90 pass
+
+The failing runs report ``STATUS 00000030 after a core reset during a pass``
+and ``no late completion after the abort``. ``make signoff-faults`` runs this
+target, which passes only if the sweep fails with a failed bench and not with a
+run that could not finish.
+
+Not covered
+-----------
+
+* Metastability itself, as said above.
+* A change that is undone before the next destination edge. When a core reset
+  follows the end of a pass within a cycle or two, a toggle that rose at the
+  end falls again, and the model, like the RTL, never shows that pulse. A real
+  synchronizer can catch a pulse that ends just before the edge.
+* The reset synchronizers (``hll_reset_sync`` in both domains and the release
+  of ``rst_reg_n`` and ``rst_core_n``), which stay ideal.
+* The 56-bit ``record`` bus, which is sampled without a synchronizer. Its
+  stability when the toggle arrives is argued in the specification (section
+  *Completion*), and the sweep only makes the toggle later, never earlier.
+* The runs ``workload``, ``hotspot``, ``epochs``, ``parity`` and
+  ``estimate``, which cross only at their swaps.
+* The netlists. The sweep runs on the RTL, and the sign-off command's bench
+  still runs with ideal synchronizers at the seeds' own phases.
+
+
 Not verified yet
 ================
 
-* Clock crossings with delays. All runs are zero-delay, and the two seeds give
-  two phases of ``clk_reg`` against ``clk_core``. Synchronizer uncertainty is
-  not modelled, so the windows in which either outcome is allowed are
-  checked only at the phases that the runs happen to hit.
+* Clock crossings: metastability itself, the reset synchronizers, and the
+  runs ``workload``, ``hotspot``, ``epochs``, ``parity`` and ``estimate`` are
+  not swept with synchronizer delay (see *Clock crossings with synchronizer
+  delay*).
 * ``hash_data`` while ``hash_valid`` is 0, which the interface leaves
   undefined.
 * The partition on its own. It is verified only as ``u_partition_0`` inside
   the slice, with the slice's stimulus.
-* The testbench on the netlists with the macro model checks and the
-  saturation passes. The sign-off command's gate-level check repeats the
-  estimate run, now about twice as long, on each netlist.
+* The routed netlists were not simulated with the new macro model checks
+  outside the sign-off command's gate-level check, which passed on the
+  synthesized and final netlists of both levels (sign-off runs with ``--only
+  gatesim`` on 26 December 2026, 360 s for the partition and 330 s for the
+  slice).
