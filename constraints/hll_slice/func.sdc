@@ -92,9 +92,12 @@ set reset_inputs [get_ports {rst_core_n rst_reg_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# The reg_ack budget (1800 ps) is longer than the longest bound allowed on an
-# asynchronous path (943 ps), so no bound can hold the register reset's set arc
-# to reg_ack. That one path is left untimed.
+# The register reset reaches reg_ack through one set arc and one gate. The
+# requester sees the last acknowledge or 0 at its first edge after the
+# assertion, and 0 from the next, so the path only has to fit in one clk_reg
+# cycle less the 1800 ps output delay. A max delay would count that output
+# delay inside its bound, so the path is cut for setup here and timed against
+# the cycle by make reset-ack-delay.
 set_false_path -setup -from [get_ports rst_reg_n] -to [get_ports reg_ack]
 
 # Clock domain crossings

@@ -36,9 +36,11 @@ unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/12_final.electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Static drop on the top's grid, fed from bumps on M9, at SS with the
-# default switching activity. The partitions' own current is not in their
-# views, so this covers the top's cells alone.
+# Static drop on the top's grid at SS with the default switching activity.
+# The supply nets' M9 pins are taken as the sources whatever the source type,
+# so the straps are fed along their whole length; make bump-pitch gives the
+# drop from bump arrays. The partitions' own current is not in their views,
+# so this covers the top's cells alone.
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner slow -source_type BUMPS \
         -voltage_file $reports_dir/12_final.$net.voltage.csv
