@@ -6,7 +6,8 @@ The plan of the slice was reviewed before design work by reviewers who had no
 part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets and reported the faults that
 they could show. Findings R1 to R16 came from that review, and R17 to R19 from a
-second review of the corrected plan. Every fix below is part of the
+second review of the corrected plan. R20 to R23 came from reading the landed
+design against the requirements after the routed freeze. Every fix below is part of the
 specification. A serious finding is one that gives a wrong result, a lost key, a
 hang or a missed target, and each is covered by a testbench run or a flow run.
 
@@ -191,3 +192,45 @@ Testbench runs are named by their ``test`` plusarg.
      - serious
      - ``drained`` ignores new-epoch updates and waits only for old-epoch ones.
      - ``test=swap_traffic``, a swap under an endless repeated key on one lane
+   * - R20
+     - Mutants survived that a better test could catch. ``PARITY_COUNT`` never
+       passed 64 errors in any run, so its upper bits were untested. A macro
+       clock gate held open changed no port value, although the specification
+       puts the bank pipelines behind gates. ``drained`` could rise while
+       old-epoch updates still waited in a lane FIFO, and no run had a backlog
+       large enough to lose one.
+     - serious
+     - No design change. ``test=estimate`` saturates the count, the macro
+       model fails an idle clock edge outside reset, an update written into a
+       macro while the merge sweeps it and clears out of order, and the backlog
+       swaps of ``test=hotspot`` keep one lane at full rate until the swap has
+       crossed.
+     - ``test=estimate``, ``test=hotspot``, the macro model in every run, the
+       sign-off command's mutant check
+   * - R21
+     - Clock crossings were simulated with ideal synchronizers at two
+       ``clk_reg`` phases, so the windows in which either outcome is allowed
+       were met only where the runs happened to fall.
+     - serious
+     - A synchronizer model may take each change one destination cycle late,
+       and the reset, refused-swap and swap runs are swept over seeds and
+       ``clk_reg`` phases. The sweep found a testbench margin one ``STATUS``
+       poll short, and no RTL fault.
+     - ``make crossing-sweep``, short in the landing checks, long in ``make
+       signoff``
+   * - R22
+     - The exception from ``rst_reg_n`` to ``reg_ack`` was argued from the
+       limits alone, with no figure for the path.
+     - minor
+     - The constraints and the interface give what the requester sees and why
+       no bound is needed. The path is timed on the routed slice against one
+       ``clk_reg`` cycle less the output delay.
+     - ``make reset-ack-delay`` in ``make signoff``
+   * - R23
+     - The recorded figures disagreed. The sign-off record still held an
+       earlier run's partition slack, and the targets table gave some results
+       without a figure or a run.
+     - minor
+     - Every level's figures are recorded by one ``make signoff`` at one
+       commit, and the targets table is brought to that run.
+     - the whole sign-off run r08
