@@ -150,3 +150,30 @@ reset-ack-delay-fault:
 		echo "reset to reg_ack fault: FAIL: constraints without the exception passed"; exit 1; fi
 	@grep "FAIL" $(RESET_ACK_BUILD)/fault/no_exception.log | head -1
 	@echo "reset to reg_ack fault: PASS: both bad inputs failed"
+
+# Worst setup and hold paths of each level by kind, on a sign-off run's
+# exports: setup and hold at SS, hold at FF. Partition registers count as
+# the slice's macros.
+PATHS_BUILD := $(FLAT_BUILD)/paths
+PATHS_SIGNOFF ?= $(abspath $(BUILD))/signoff
+PATHS_LEVELS ?= hll_partition hll_slice hll_partition_eco hll_slice_eco
+PATHS_STA ?= sta
+paths_top = $(patsubst %_eco,%,$(1))
+paths_sdc = constraints/$(call paths_top,$(1))/func.sdc
+paths_views = $(if $(filter hll_slice%,$(1)),$(abspath $(BUILD))/$(if $(filter %_eco,$(1)),eco/hll_partition/views,hll_partition/views)/hll_partition_$(2).lib)
+paths_checks_SS := setup hold
+paths_checks_FF := hold
+
+.PHONY: worst-paths
+worst-paths: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
+	@status=0; \
+	$(foreach level,$(PATHS_LEVELS),$(foreach corner,SS FF, \
+		echo "paths: $(level) at $(corner)"; mkdir -p $(PATHS_BUILD)/$(level); \
+		PATHS_REPORT=$(PATHS_BUILD)/$(level)/$(corner).rpt PATHS_CORNER=$(corner) PATHS_ROOT=$(CURDIR) \
+		PATHS_TOP=$(call paths_top,$(level)) PATHS_SDC=$(abspath $(call paths_sdc,$(level))) \
+		PATHS_CHECKS='$(paths_checks_$(corner))' \
+		PATHS_LIBERTY='$(call flat_liberty,$(corner)) $(call paths_views,$(level),$(corner))' \
+		PATHS_NETLIST=$(PATHS_SIGNOFF)/$(level)/layout/final.v PATHS_SPEF=$(PATHS_SIGNOFF)/$(level)/parasitics/$(corner).spef \
+		$(PATHS_STA) -no_init -exit scripts/worst_paths.tcl > $(PATHS_BUILD)/$(level)/$(corner).log 2>&1 || status=1; \
+		grep -E "^(setup|hold|FAIL)" $(PATHS_BUILD)/$(level)/$(corner).log; )) \
+	exit $$status
