@@ -25,3 +25,8 @@ r07,f0bf8c5,hll_partition_eco,sign-off,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"SIGNOF
 r07,2b66aa0,hll_slice_eco,sign-off,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"SIGNOFF PASS with --record; 9 banned replaced, 0 left; 99.7% of frozen cells kept; IR 0.92%; levels read the partition ECO's run"
 r09,9f9ca71,hll_partition + hll_slice,hand-off views,,,,,,,,"frozen and ECO views of both levels; 48 slacks within 0.31 ps of sign-off with the delivered SDC and SPEF"
 r10,9f9ca71,hll_slice,bump pitch estimate,,,,,,,,"flow's drop estimate from M9 bump arrays of 10 um; within 1% at 15 um pitch or less, scaled to sign-off"
+r08,5517132,hll_partition,sign-off,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"make signoff from an empty build: SIGNOFF PASS with --record; mutants 96.7% and 100%; IR 0.85%; routed DEF equal to r06"
+r08,5517132,hll_slice,sign-off,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"SIGNOFF PASS with --record; goals die area, ingest 1.0, latency 8 met; mutants 93.3% and 95%; IR 0.89%"
+r08,5517132,hll_partition_eco,sign-off,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"SIGNOFF PASS with --record; 0 banned left; 95.6% of frozen cells kept; IR 0.86%"
+r08,5517132,hll_slice_eco,sign-off,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"SIGNOFF PASS with --record; 0 banned left; 99.7% kept; IR 0.91%"
+r08,5517132,hll_slice + 8 x hll_partition,flat timing,+33.2,0,+6.5 (FF),,,,,"all 12 own checks pass: SIGNED OFF; crossing sweep 150 of 150; rst_reg_n to reg_ack 226.2 ps"

@@ -1,22 +1,22 @@
 name,figure,value
 hll_partition,bench_keys_per_cycle,16
 hll_partition,bench_lanes,16
-hll_partition,bench_latency_cycles,8
-hll_partition,cell_area_um2,2988.26
+hll_partition,bench_max_latency_cycles,8
+hll_partition,cell_area_um2,2997.72
 hll_partition,core_area_um2,9839.02
 hll_partition,die_area_um2,10277.3
 hll_partition,excepted_endpoints,0
 hll_partition,exceptions,3
-hll_partition,hold_slack_ns,0.003772
+hll_partition,hold_slack_ns,0.008829
 hll_partition,period_ns,0.943
-hll_partition,power_mw,38.3991
-hll_partition,setup_slack_ns,0.006077
+hll_partition,power_mw,37.9927
+hll_partition,setup_slack_ns,0.008798
 hll_partition,synth_cells,16406
 hll_partition,timed_endpoints,17436
-hll_partition,wire_length_um,120554
+hll_partition,wire_length_um,120877
 hll_partition_eco,bench_keys_per_cycle,16
 hll_partition_eco,bench_lanes,16
-hll_partition_eco,bench_latency_cycles,8
+hll_partition_eco,bench_max_latency_cycles,8
 hll_partition_eco,cell_area_um2,3054.36
 hll_partition_eco,core_area_um2,9839.02
 hll_partition_eco,die_area_um2,10277.3
@@ -24,14 +24,14 @@ hll_partition_eco,excepted_endpoints,0
 hll_partition_eco,exceptions,3
 hll_partition_eco,hold_slack_ns,0.00913
 hll_partition_eco,period_ns,0.943
-hll_partition_eco,power_mw,38.6568
+hll_partition_eco,power_mw,38.1924
 hll_partition_eco,setup_slack_ns,0.005623
 hll_partition_eco,synth_cells,16759
 hll_partition_eco,timed_endpoints,17436
 hll_partition_eco,wire_length_um,121347
 hll_slice,bench_keys_per_cycle,16
 hll_slice,bench_lanes,16
-hll_slice,bench_latency_cycles,8
+hll_slice,bench_max_latency_cycles,8
 hll_slice,cell_area_um2,3811.18
 hll_slice,core_area_um2,99687.3
 hll_slice,die_area_um2,99687.3
@@ -41,14 +41,14 @@ hll_slice,hold_slack_ns,0.006442
 hll_slice,ingest_keys_per_lane_cycle,1
 hll_slice,max_delays_ns,0.943
 hll_slice,period_ns,0.943
-hll_slice,power_mw,322.608
+hll_slice,power_mw,318.635
 hll_slice,setup_slack_ns,0.042756
 hll_slice,synth_cells,15515
 hll_slice,timed_endpoints,17678
 hll_slice,wire_length_um,540216
 hll_slice_eco,bench_keys_per_cycle,16
 hll_slice_eco,bench_lanes,16
-hll_slice_eco,bench_latency_cycles,8
+hll_slice_eco,bench_max_latency_cycles,8
 hll_slice_eco,cell_area_um2,3818.05
 hll_slice_eco,core_area_um2,99687.3
 hll_slice_eco,die_area_um2,99687.3
@@ -58,7 +58,7 @@ hll_slice_eco,hold_slack_ns,0.008485
 hll_slice_eco,ingest_keys_per_lane_cycle,1
 hll_slice_eco,max_delays_ns,0.943
 hll_slice_eco,period_ns,0.943
-hll_slice_eco,power_mw,324.369
+hll_slice_eco,power_mw,320.356
 hll_slice_eco,setup_slack_ns,0.036819
 hll_slice_eco,synth_cells,15521
 hll_slice_eco,timed_endpoints,17678
