@@ -13,7 +13,11 @@ connect its ports as described here.
 
 Every measured figure below names the run that made it. Runs r06 (both levels signed
 off, RTL freeze) and r07 (the kit update's ECO of both levels) are the
-sign-off runs. Run r10 is the bump pitch estimate of this guide.
+sign-off runs of the layouts. Run r08, the sign-off of release 1.0, rebuilt
+all four layouts from an empty build folder at one commit, byte for byte the
+same, so the layout, timing, clock and scan figures of r06 and r07 hold for
+it. Its testbench workload differs a little, so power and drop come from r08.
+Run r10 is the bump pitch estimate of this guide.
 
 Views
 =====
@@ -279,16 +283,16 @@ specification's 3% for each rail, and the two levels' drops add:
 
    * - Level
      - Limit
-     - Frozen design (r06)
-     - After the ECO (r07)
+     - Frozen design (r08)
+     - After the ECO (r08)
    * - ``hll_partition``
      - 2.0%
-     - 0.86% (VSS), VDD 0.56%
-     - 0.87% (VSS), VDD 0.57%
+     - 0.85% (VSS), VDD 0.56%
+     - 0.86% (VSS), VDD 0.57%
    * - ``hll_slice``
      - 1.0%
+     - 0.89% (VDD), VSS 0.66%
      - 0.91% (VDD), VSS 0.66%
-     - 0.92% (VDD), VSS 0.67%
 
 These are at TT with the workload's power. Your grid and package are not
 counted in the 3%. The slice has less than 0.1 points of margin.
@@ -488,7 +492,7 @@ because a bound would include the port's output delay of 1,800 ps. Your side
 samples ``reg_ack`` on ``clk_reg``, and it must be low at the second edge after
 the assertion, which holds while the path is shorter than 2,200 ps (one
 ``clk_reg`` period less the output delay). The path's delay at SS on the
-routed slice is DELAY ps (run r08).
+routed slice is 226.2 ps (run r08).
 
 Register port
 =============
@@ -555,5 +559,6 @@ Estimated and not verified
 * The register file macros have no layout, so neither DRC nor LVS saw inside
   them.
 * The hand-off views were not checked by a sign-off run of their own.
-* ``make signoff`` has not yet run whole from an empty build folder at one
-  commit. Its parts ran in runs r06 and r07.
+* The bench's workload in run r08 gave 318.6 mW for the slice and 37.99 mW
+  for each partition (320.4 mW and 38.19 mW after the ECO). The breakdown in
+  the power table is from runs r06 and r07.
