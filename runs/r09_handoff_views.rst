@@ -228,3 +228,17 @@ Not checked
   their placement input was rewritten after the routed slice was built. The
   hand-off therefore reads the routed files and the sign-off reports, and
   depends on no flow target, so it cannot rebuild a frozen level.
+
+Views of release 1.0
+--------------------
+
+``make handoff HANDOFF_RUN=r08`` was run again in the fresh checkout of run
+r08, on its build folder, at commit 1a847e1 with a clean tree, after ``make
+signoff`` and before the release runs. It took about 4 minutes and gave::
+
+    PASS: 48 slacks within 1.0 ps of sign-off
+    PASS: every view reads back
+    Manifest: 85 files, 984.7 MB, commit 1a847e1e33e3, run r08
+
+The layouts of r08 are those of runs r06 and r07, so the views carry the
+same figures as above.
