@@ -30,3 +30,7 @@ r08,5517132,hll_slice,sign-off,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"SIGNOFF PASS 
 r08,5517132,hll_partition_eco,sign-off,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"SIGNOFF PASS with --record; 0 banned left; 95.6% of frozen cells kept; IR 0.86%"
 r08,5517132,hll_slice_eco,sign-off,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"SIGNOFF PASS with --record; 0 banned left; 99.7% kept; IR 0.91%"
 r08,5517132,hll_slice + 8 x hll_partition,flat timing,+33.2,0,+6.5 (FF),,,,,"all 12 own checks pass: SIGNED OFF; crossing sweep 150 of 150; rst_reg_n to reg_ack 226.2 ps"
+r11,1a847e1,hll_partition,release,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"signoff --release: SIGNOFF PASS, record within 2% of r08"
+r11,1a847e1,hll_slice,release,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"signoff --release: SIGNOFF PASS"
+r11,1a847e1,hll_partition_eco,release,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"signoff --release: SIGNOFF PASS"
+r11,1a847e1,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --release: SIGNOFF PASS"
