@@ -657,9 +657,10 @@ The results are from the two sign-off runs of 26 December 2026 with the
 testbench as it stands: the slice's with ``--only
 design,bench,coverage,mutants`` and the partition's with ``--only
 design,bench,mutants``. The whole sign-off run r08 (commit 5517132, after the
-margin of ``test=reset_crossing`` was widened) drew the same mutants and gave
-the same verdict for each at all four levels, with lines and branches at 100%
-everywhere. Its bench runs took 45.8 s (partition), 37.7 s (slice), 41.4 s and
+margin of ``test=reset_crossing`` was widened) drew the same mutants and caught
+as many at all four levels, with lines and branches at 100% everywhere. In
+the release runs (r11) every mutant had the same verdict as above, except that
+slice mutant 24, which hung the bench before, was caught by a failing check. Its bench runs took 45.8 s (partition), 37.7 s (slice), 41.4 s and
 39.8 s (the two ECO levels) on a machine shared with other jobs.
 
 .. list-table:: Final results
