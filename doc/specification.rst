@@ -190,7 +190,13 @@ exactly the pins of the LEF and is not synthesized. It returns random data
 missing forward shows in two-state simulation. For the parity test it reads the
 plusarg ``+corrupt_ns=T``. At simulation time T (in ns) every macro instance
 inverts bit 0 of word 5, the least significant value bit of field 0, and leaves
-its parity bit as it was.
+its parity bit as it was. From the time given by ``+corrupt_parity_ns`` every
+read returns its word with the parity bits of all eight fields inverted. The
+model also checks its pins against this specification: a clock edge with its
+port's enable low is allowed only when both ports pulse (the reset holds both
+gates open), no update may be written while the merge sweeps the macro, and
+the merge clears its words in order. *Hooking-HLL slice verification*,
+section *Macro model checks*, gives the rules in full.
 
 Lane FIFOs and ready
 --------------------
