@@ -15,6 +15,7 @@ include flow/kit_update.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/bump_pitch.mk
+include flow/fast.mk
 
 .PHONY: all
 all: partition slice

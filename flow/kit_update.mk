@@ -15,7 +15,9 @@ KIT_UPDATE_RULES := $(KIT_UPDATE_PLATFORM)/rcx_patterns.rules
 KIT_UPDATE_KIT := --liberty $(KIT_UPDATE_LIBERTY) --tech-lef $(KIT_UPDATE_TECH_LEF) --cell-lef $(KIT_UPDATE_CELL_LEF) \
 	--layer-rc $(KIT_UPDATE_LAYER_RC) --rules $(KIT_UPDATE_RULES)
 
-# Derived views, all under one folder with the kit's file names
+# Derived views, all under one folder with the kit's file names. The stamp
+# lists their checksums, so that a stage that reads them runs again when one
+# changes.
 KIT_UPDATE_STAMP := $(KIT_UPDATE_VIEWS)/derived.stamp
 $(KIT_UPDATE_STAMP): scripts/kit_update.py scripts/banned_share.py flow/kit_update.mk flow/partition.mk flow/slice.mk \
 		$(KIT_UPDATE_LIBERTY) $(KIT_UPDATE_TECH_LEF) $(KIT_UPDATE_CELL_LEF) $(KIT_UPDATE_LAYER_RC) $(KIT_UPDATE_RULES)
@@ -23,7 +25,7 @@ $(KIT_UPDATE_STAMP): scripts/kit_update.py scripts/banned_share.py flow/kit_upda
 	@mkdir -p $(KIT_UPDATE_VIEWS) $(KIT_UPDATE_LOGS)
 	@python3 scripts/kit_update.py $(KIT_UPDATE_KIT) --out $(KIT_UPDATE_VIEWS) --jobs $(KIT_UPDATE_JOBS) \
 		2>&1 | tee $(KIT_UPDATE_LOGS)/derive.log; exit $${PIPESTATUS[0]}
-	@touch $@
+	@cd $(KIT_UPDATE_VIEWS) && find . -type f ! -name $(notdir $@) | sort | xargs sha256sum > $@
 
 .PHONY: kit-update kit-update-fault kit-update-load kit-update-extraction
 

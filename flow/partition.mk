@@ -3,11 +3,12 @@
 PARTITION        := hll_partition
 PARTITION_BUILD  := $(abspath $(BUILD))/$(PARTITION)
 PARTITION_FLOW   := flow/partition
-PARTITION_SDC    ?= constraints/$(PARTITION)/func.sdc
+GRADE            ?= release
+PARTITION_SDC    ?= constraints/$(PARTITION)$(if $(filter fast,$(GRADE)),_fast)/func.sdc
 PARTITION_LOGS   := $(PARTITION_BUILD)/logs
 PARTITION_REPORTS := $(PARTITION_BUILD)/reports
 
-export PARTITION_BUILD
+export PARTITION_BUILD GRADE
 export PARTITION_SDC := $(abspath $(PARTITION_SDC))
 
 # Sources from the design description, else every file in rtl/
@@ -31,6 +32,18 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PARTITION_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeregfile_128x64.lef
 
+# The fast grade reads the kit update's derived views from synthesis on
+PARTITION_KIT_STAMP :=
+ifeq ($(GRADE),fast)
+$(if $(KIT_VIEWS),,$(error the fast grade needs KIT_VIEWS, the kit update's derived views))
+PARTITION_LIBERTY := $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib, \
+	$(addprefix $(KIT_VIEWS)/lib/,$(notdir $(call kit_liberty,SS,LVT RVT SLVT)))) $(KIT_LIB)/fakeregfile_128x64.lib
+PARTITION_LEF := $(addprefix $(KIT_VIEWS)/lef/,$(notdir $(filter-out %fakeregfile_128x64.lef,$(PARTITION_LEF)))) \
+	$(KIT_LEF)/fakeregfile_128x64.lef
+PARTITION_KIT_STAMP := $(KIT_VIEWS)/derived.stamp
+export PARTITION_KIT_VIEWS := $(KIT_VIEWS)
+endif
+
 # A stage runs again when the content of its inputs changes. Each stage has a
 # hash file that is rewritten only when the hash changes, and the stage's
 # output depends on that file alone.
@@ -42,12 +55,13 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$(basename $$@)): inputs changed"; fi
 endef
 
-PARTITION_COMMON := $(PARTITION_FLOW)/settings.tcl $(PARTITION_DONT_USE) $(PARTITION_SDC)
+PARTITION_COMMON := $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/fast.tcl $(PARTITION_DONT_USE) $(PARTITION_SDC) \
+	$(PARTITION_KIT_STAMP)
 PARTITION_NETLIST := $(PARTITION_BUILD)/synth/$(PARTITION).v
 
 # Synthesis
 $(eval $(call input_hash,$(PARTITION_BUILD)/hash/synth,\
-	$(PARTITION_SOURCES) $(wildcard rtl/*.vh) $(PARTITION_SDC) $(PARTITION_DONT_USE) tools/synth.tcl,\
+	$(PARTITION_SOURCES) $(wildcard rtl/*.vh) $(PARTITION_SDC) $(PARTITION_DONT_USE) tools/synth.tcl $(PARTITION_KIT_STAMP),\
 	$(PARTITION_LIBERTY) $(PARTITION_LEF)))
 $(PARTITION_NETLIST): $(PARTITION_BUILD)/hash/synth
 	@echo "partition: synthesis"

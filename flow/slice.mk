@@ -9,7 +9,7 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_HASH := $(SLICE_BUILD)/hash
 SLICE_FINAL := $(SLICE_BUILD)/final
 SLICE_NETLIST := $(SLICE_SYNTH)/hll_slice.v
-SLICE_SDC := constraints/hll_slice/func.sdc
+SLICE_SDC := constraints/hll_slice$(if $(filter fast,$(GRADE)),_fast)/func.sdc
 
 # Partition views and layout, written from the routed partition
 SLICE_PARTITION_VIEWS ?= $(abspath $(BUILD))/hll_partition/views
@@ -29,16 +29,29 @@ SLICE_RTL := $(addprefix rtl/, \
 # Kit views at both corners, all three thresholds
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_LIB_DIR := $(SLICE_PLATFORM)/lib/NLDM
-slice_liberty = $(foreach vt,LVT RVT SLVT, \
-	$(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+SLICE_KIT_DIR := $(SLICE_PLATFORM)
+SLICE_SEQUENTIAL_VTS := LVT RVT SLVT
+SLICE_KIT_STAMP :=
+
+# The fast grade reads the kit update's derived views from synthesis on, whose
+# SLVT sequential files hold no cell
+ifeq ($(GRADE),fast)
+$(if $(KIT_VIEWS),,$(error the fast grade needs KIT_VIEWS, the kit update's derived views))
+SLICE_LIB_DIR := $(KIT_VIEWS)/lib
+SLICE_KIT_DIR := $(KIT_VIEWS)
+SLICE_SEQUENTIAL_VTS := LVT RVT
+SLICE_KIT_STAMP := $(KIT_VIEWS)/derived.stamp
+endif
+slice_liberty = $(foreach vt,$(SLICE_SEQUENTIAL_VTS),$(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(foreach vt,LVT RVT SLVT, \
 	$(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 SLICE_SLOW_LIBS := $(strip $(call slice_liberty,SS) $(SLICE_PARTITION_SLOW))
 SLICE_FAST_LIBS := $(strip $(call slice_liberty,FF) $(SLICE_PARTITION_FAST))
-SLICE_TECH_LEF := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef
-SLICE_CELL_LEFS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_TECH_LEF := $(SLICE_KIT_DIR)/lef/asap7_tech_1x_201209.lef
+SLICE_CELL_LEFS := $(foreach vt,L R SL,$(SLICE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Cells barred in synthesis and layout: flops without a scan twin, latches, the
 # asynchronous flop, the weakest sizes, and sequential cells other than LVT
@@ -59,7 +72,7 @@ endef
 
 # Synthesis
 $(eval $(call slice_hash,$(SLICE_HASH)/synth,\
-	$(SLICE_RTL) $(wildcard rtl/*.vh) $(SLICE_SDC) tools/synth.tcl $(SLICE_PARTITION_SLOW),\
+	$(SLICE_RTL) $(wildcard rtl/*.vh) $(SLICE_SDC) tools/synth.tcl $(SLICE_PARTITION_SLOW) $(SLICE_KIT_STAMP),\
 	$(SLICE_SLOW_LIBS) $(SLICE_DONT_USE),\
 	$(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST)))
 $(SLICE_NETLIST): $(SLICE_HASH)/synth
@@ -100,6 +113,8 @@ slice_extra_clock_tree := $(SLICE_PARTITION_INSERTION)
 
 slice_layout_env = \
 	PLATFORM_DIR=$(SLICE_PLATFORM) \
+	LAYER_RC=$(SLICE_KIT_DIR)/setRC.tcl \
+	RCX_RULES=$(SLICE_KIT_DIR)/rcx_patterns.rules \
 	TECH_LEF=$(SLICE_TECH_LEF) \
 	SC_LEF='$(SLICE_CELL_LEFS)' \
 	ADDITIONAL_LEFS='$(SLICE_PARTITION_LEF)' \
@@ -115,8 +130,8 @@ slice_layout_env = \
 
 define slice_stage
 $$(eval $$(call slice_hash,$(SLICE_HASH)/$(1),\
-	$(SLICE_FLOW)/$(1).tcl $(SLICE_FLOW)/settings.tcl $(wildcard $(SLICE_FLOW)/pins/*.txt) \
-	$(SLICE_SDC) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)) $(slice_extra_$(1)),\
+	$(SLICE_FLOW)/$(1).tcl $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/fast.tcl $(wildcard $(SLICE_FLOW)/pins/*.txt) \
+	$(SLICE_SDC) $(SLICE_KIT_STAMP) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)) $(slice_extra_$(1)),\
 	$(SLICE_DONT_USE),$(slice_input_$(1))))
 $(SLICE_RESULTS)/$(slice_db_$(1)).odb: $(SLICE_HASH)/$(1)
 	@echo "slice: $(1)"

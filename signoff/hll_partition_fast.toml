@@ -72,7 +72,7 @@ output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = ["rst_n", "merge_start"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -57,7 +57,7 @@ set_output_delay {*}$core_clock -min 0 $merge_outputs
 
 # Reset and merge start from the distribution registers
 set control_inputs [get_ports {rst_n merge_start}]
-set_input_delay {*}$core_clock -max 350 $control_inputs
+set_input_delay {*}$core_clock -max 250 $control_inputs
 set_input_delay {*}$core_clock -min 0 $control_inputs
 
 # Scan chains

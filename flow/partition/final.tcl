@@ -15,7 +15,7 @@ write_def $build/final/$design.def
 write_verilog $build/final/$design.v
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final/$design.spef
 read_spef $build/final/$design.spef
 read_sdc $sdc_file

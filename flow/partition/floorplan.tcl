@@ -40,6 +40,12 @@ set core_width [expr {$die_width - 2 * $core_margin}]
 set row_height 0.270
 set core_height [expr {ceil(($final_cells + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Keep a fixed outline where the settings give one
+if {[info exists fixed_die_height]} {
+    set die_height $fixed_die_height
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
 puts [format "Cells %.1f um2, scan adds %.1f, macros %.1f; planned cells %.1f um2" \
     $cell_area $scan_growth $macro_area $final_cells]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]

@@ -6,21 +6,34 @@ set build     $::env(PARTITION_BUILD)
 set sdc_file  $::env(PARTITION_SDC)
 set flow_dir  [file dirname [info script]]
 
-# Kit views
-set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+# Kit views. The fast grade takes the kit update's derived views, whose SLVT
+# sequential files hold no cell and are not read.
+set kit_dir $platform
+set lib_dir $platform/lib/NLDM
+set sequential_vts {LVT RVT SLVT}
+if {[info exists ::env(PARTITION_KIT_VIEWS)] && $::env(PARTITION_KIT_VIEWS) ne ""} {
+    set kit_dir $::env(PARTITION_KIT_VIEWS)
+    set lib_dir $kit_dir/lib
+    set sequential_vts {LVT RVT}
+}
+set tech_lef   $kit_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set layer_rc   $kit_dir/setRC.tcl
+set rcx_rules  $kit_dir/rcx_patterns.rules
 set macro_master fakeregfile_128x64
 set macro_lef    $platform/lef/$macro_master.lef
 set macro_lib    $platform/lib/NLDM/$macro_master.lib
 
 proc corner_libs {corner} {
-    set dir $::platform/lib/NLDM
+    set dir $::lib_dir
     set libs {}
     foreach vt {LVT RVT SLVT} {
-        lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        if {$vt in $::sequential_vts} {
+            lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
         foreach group {SIMPLE AO OA} {
             lappend libs $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
         }
@@ -102,6 +115,12 @@ foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# Settings of the fast grade, which override those above
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "release"}]
+if {$grade eq "fast"} {
+    source $flow_dir/fast.tcl
+}
+
 # Open a saved stage at the slow corner with the constraints
 proc load_stage {database} {
     foreach lib [corner_libs SS] {
@@ -109,7 +128,7 @@ proc load_stage {database} {
     }
     read_db $database
     read_sdc $::sdc_file
-    source $::platform/setRC.tcl
+    source $::layer_rc
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_thread_count $::env(PNR_THREADS)
@@ -154,7 +173,7 @@ proc load_corners {database} {
     read_db $database
     set ::clock_tree_built 1
     read_sdc $::sdc_file
-    source $::platform/setRC.tcl
+    source $::layer_rc
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -25,7 +25,7 @@ close $handle
 # The constraints are read once the wires are known, so that the port delays
 # count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1
-source $platform/setRC.tcl
+source $layer_rc
 if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
 } else {

@@ -20,7 +20,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
 read_sdc $::env(SDC_FILE)

@@ -2,6 +2,8 @@
 
 set design hll_slice
 set platform_dir $::env(PLATFORM_DIR)
+set layer_rc [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "$platform_dir/setRC.tcl"}]
+set rcx_rules [expr {[info exists ::env(RCX_RULES)] ? $::env(RCX_RULES) : "$platform_dir/rcx_patterns.rules"}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
@@ -95,6 +97,12 @@ set logic_groups {
     register     {u_register_port}
 }
 
+# Settings of the fast grade, which override those above
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "release"}]
+if {$grade eq "fast"} {
+    source [file join [file dirname [info script]] fast.tcl]
+}
+
 # Read the kit, the partition abstract and the corners
 proc read_libraries {} {
     read_lef $::env(TECH_LEF)
@@ -117,8 +125,7 @@ proc read_libraries {} {
 # Set wire values after the design is linked. The kit gives M8 and M9 no
 # resistance, which stops the supply drop analysis, so they get a small one.
 proc set_wire_values {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    source $::layer_rc
     set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
     set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 }

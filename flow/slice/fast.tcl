@@ -1,0 +1,1 @@
+# Fast grade slice settings
