@@ -11,6 +11,7 @@ include tools/simulation.mk
 include flow/flat.mk
 include flow/level_checks.mk
 include flow/clock_checks.mk
+include flow/clock_slew.mk
 include flow/kit_update.mk
 include flow/eco.mk
 include flow/handoff.mk
@@ -36,5 +37,5 @@ signoff-checks:
 
 # Each own check on bad inputs, which it must reject
 signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault \
-	eco-check-fault crossing-sweep-fault reset-ack-delay-fault
+	eco-check-fault crossing-sweep-fault reset-ack-delay-fault clock-slew-fault
 	@echo "PASS: every own check failed on its bad inputs"
