@@ -187,3 +187,40 @@ crossing-sweep-fault: $(CROSSING_FAULT)/bench.f $(SIM_CELLS)/cells.f
 		--runs reset_phases $(if $(CROSSING_SEEDS),--seeds $(CROSSING_SEEDS)),crossing-sweep-fault); status=$$?; \
 	if [ $$status = 3 ]; then echo "PASS: two-stage toggle found by the crossing sweep"; \
 	else echo "FAIL: two-stage toggle missed (sweep status $$status)"; exit 1; fi
+
+# Merge pass timing: clk_core cycles from merge_start to the completion
+# toggle, over every pass of the estimate run, against the specification's 528
+
+PASS_TIMING_BUILD  ?= $(abspath $(BUILD))/pass_timing
+PASS_TIMING_LIMIT  ?= 528
+PASS_TIMING_PERIOD ?= $(if $(filter fast,$(GRADE)),0.870,0.943)
+PASS_TIMING_RUN    ?= +test=estimate +corrupt_parity_ns=0
+PASS_TIMING_FLAGS  := -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps -I tb -I rtl --top pass_timing_tb
+
+$(PASS_TIMING_BUILD)/bench.f: designs/hll_slice.json scripts/crossing_sweep.py tests/pass_timing/pass_timing_tb.sv
+	@python3 scripts/crossing_sweep.py files --design $< --add $(SIM_MACRO) --add tests/pass_timing/pass_timing_tb.sv \
+		--out $@ > /dev/null
+
+# Run the estimate run once at a limit; status is 0 only if the bench passes,
+# every pass meets the limit and at least one pass completes
+#   $(call pass_timing_run,FOLDER,LIMIT)
+pass_timing_run = mkdir -p $(1); \
+	$(POPPY) sim $(PASS_TIMING_FLAGS) -f $(SIM_CELLS)/cells.f -f $(PASS_TIMING_BUILD)/bench.f \
+		$(PASS_TIMING_RUN) +limit=$(2) +period_ns=$(PASS_TIMING_PERIOD) > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FIGURE pass_cycles|PASS TIMING|BENCH)" $(1)/sim.log; \
+	grep -q "^BENCH PASS" $(1)/sim.log && grep -q "^PASS TIMING PASS" $(1)/sim.log \
+		&& ! grep -q "^PASS TIMING FAIL" $(1)/sim.log && [ $$status = 0 ]
+
+.PHONY: pass-timing pass-timing-fault
+pass-timing: $(PASS_TIMING_BUILD)/bench.f $(SIM_CELLS)/cells.f
+	@echo "pass timing: $(PASS_TIMING_RUN) at $(PASS_TIMING_PERIOD) ns, limit $(PASS_TIMING_LIMIT) cycles"
+	@if $(call pass_timing_run,$(PASS_TIMING_BUILD)/run,$(PASS_TIMING_LIMIT)); then echo "PASS: pass timing"; \
+	else echo "FAIL: pass timing, see $(PASS_TIMING_BUILD)/run/sim.log"; exit 1; fi
+
+# The same run against a limit one cycle under the design's 527
+pass-timing-fault: $(PASS_TIMING_BUILD)/bench.f $(SIM_CELLS)/cells.f
+	@echo "pass timing fault: limit 526 cycles"
+	@if $(call pass_timing_run,$(PASS_TIMING_BUILD)/fault,526); then echo "FAIL: a limit of 526 cycles passed"; exit 1; \
+	elif grep -q "^PASS TIMING FAIL: 527 cycles" $(PASS_TIMING_BUILD)/fault/sim.log; then echo "PASS: 527 cycles found over 526"; \
+	else echo "FAIL: the fault run failed for another reason, see $(PASS_TIMING_BUILD)/fault/sim.log"; exit 1; fi
