@@ -37,5 +37,6 @@ signoff-checks:
 
 # Each own check on bad inputs, which it must reject
 signoff-faults: scan-shift-fault reset-sim-fault flat-timing-fault level-checks-fault clock-check-fault kit-update-fault \
-	eco-check-fault crossing-sweep-fault reset-ack-delay-fault clock-slew-fault
+	eco-check-fault crossing-sweep-fault reset-ack-delay-fault clock-slew-fault \
+	pass-timing-fault
 	@echo "PASS: every own check failed on its bad inputs"

@@ -14,14 +14,14 @@ CLOCK_PARTITION_EXPORT ?= $(abspath $(BUILD))/signoff/hll_partition
 CLOCK_PARTITION_NETLIST ?= $(CLOCK_PARTITION_EXPORT)/layout/final.v
 CLOCK_PARTITION_SPEF_SS ?= $(CLOCK_PARTITION_EXPORT)/parasitics/SS.spef
 CLOCK_PARTITION_SPEF_FF ?= $(CLOCK_PARTITION_EXPORT)/parasitics/FF.spef
-CLOCK_PARTITION_SDC ?= constraints/hll_partition/func.sdc
+CLOCK_PARTITION_SDC ?= constraints/hll_partition$(GRADE_SUFFIX)/func.sdc
 CLOCK_INSERTION_REPORT ?= $(abspath $(BUILD))/hll_partition/views/hll_partition_insertion_delay.rpt
 
 CLOCK_SLICE_EXPORT ?= $(abspath $(BUILD))/signoff/hll_slice
 CLOCK_SLICE_NETLIST ?= $(CLOCK_SLICE_EXPORT)/layout/final.v
 CLOCK_SLICE_SPEF_SS ?= $(CLOCK_SLICE_EXPORT)/parasitics/SS.spef
 CLOCK_SLICE_SPEF_FF ?= $(CLOCK_SLICE_EXPORT)/parasitics/FF.spef
-CLOCK_SLICE_SDC ?= constraints/hll_slice/func.sdc
+CLOCK_SLICE_SDC ?= constraints/hll_slice$(GRADE_SUFFIX)/func.sdc
 
 # Environment of one check
 #   $(call clock_env,LEVEL,CORNER,REPORT_DIR)

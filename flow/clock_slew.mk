@@ -24,10 +24,10 @@ CLOCK_SLEW_SLICE_SPEF_TT ?= $(CLOCK_SLEW_SLICE_EXPORT)/parasitics/TT.spef
 CLOCK_SLEW_SLICE_SPEF_FF ?= $(CLOCK_SLEW_SLICE_EXPORT)/parasitics/FF.spef
 
 # Constraints of each level and mode
-CLOCK_SLEW_PARTITION_SDC_func ?= constraints/hll_partition/func.sdc
-CLOCK_SLEW_PARTITION_SDC_shift ?= constraints/hll_partition/shift.sdc
-CLOCK_SLEW_SLICE_SDC_func ?= constraints/hll_slice/func.sdc
-CLOCK_SLEW_SLICE_SDC_shift ?= constraints/hll_slice/shift.sdc
+CLOCK_SLEW_PARTITION_SDC_func ?= constraints/hll_partition$(GRADE_SUFFIX)/func.sdc
+CLOCK_SLEW_PARTITION_SDC_shift ?= constraints/hll_partition$(GRADE_SUFFIX)/shift.sdc
+CLOCK_SLEW_SLICE_SDC_func ?= constraints/hll_slice$(GRADE_SUFFIX)/func.sdc
+CLOCK_SLEW_SLICE_SDC_shift ?= constraints/hll_slice$(GRADE_SUFFIX)/shift.sdc
 
 # Liberty files of each corner. Set these to run on other views, such as the
 # kit update's derived ones.

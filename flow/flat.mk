@@ -2,7 +2,7 @@
 
 FLAT_BUILD := $(abspath $(BUILD))/flat
 FLAT_SCRIPT := scripts/flat_timing.tcl
-FLAT_SDC ?= constraints/hll_slice/func.sdc
+FLAT_SDC ?= constraints/hll_slice$(GRADE_SUFFIX)/func.sdc
 FLAT_THREADS ?= 2
 FLAT_PARTITION_COUNT ?= 8
 FLAT_ALLOW_ESTIMATE ?= 0
@@ -43,7 +43,9 @@ endif
 
 # Kit views of a corner. The clock gates' clock arcs carry a condition on the
 # enable, so that OpenSTA leaves a gate's registers untimed once the enable is
-# held at 1. The sequential views are timed from copies without it.
+# held at 1. The sequential views are timed from copies without it. The fast
+# grade is timed with the same files: the kit update's views keep every cell
+# that they do not remove exactly as the kit has it.
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_sequential = $(foreach vt,LVT RVT SLVT,$(FLAT_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 flat_liberty = $(call flat_sequential,$(1)) $(foreach vt,LVT RVT SLVT, \
@@ -119,7 +121,7 @@ flat-timing-fault:
 # the register port's output delay within one clk_reg cycle
 RESET_ACK_BUILD := $(FLAT_BUILD)/reset_ack
 RESET_ACK_OUTPUT_DELAY ?= 1800
-RESET_ACK_SDC ?= constraints/hll_slice/func.sdc
+RESET_ACK_SDC ?= constraints/hll_slice$(GRADE_SUFFIX)/func.sdc
 RESET_ACK_PARTITION_LIB ?= $(abspath $(BUILD))/hll_partition/views/hll_partition_SS.lib
 reset_ack_env = RESET_ACK_REPORT=$(1)/reset_ack.rpt RESET_ACK_CORNER=SS RESET_ACK_ROOT=$(CURDIR) \
 	RESET_ACK_SDC=$(abspath $(2)) RESET_ACK_OUTPUT_DELAY=$(RESET_ACK_OUTPUT_DELAY) \
@@ -156,11 +158,12 @@ reset-ack-delay-fault:
 # the slice's macros.
 PATHS_BUILD := $(FLAT_BUILD)/paths
 PATHS_SIGNOFF ?= $(abspath $(BUILD))/signoff
-PATHS_LEVELS ?= hll_partition hll_slice hll_partition_eco hll_slice_eco
+PATHS_LEVELS ?= hll_partition hll_slice hll_partition_eco hll_slice_eco hll_partition_fast hll_slice_fast
 PATHS_STA ?= sta
-paths_top = $(patsubst %_eco,%,$(1))
-paths_sdc = constraints/$(call paths_top,$(1))/func.sdc
-paths_views = $(if $(filter hll_slice%,$(1)),$(abspath $(BUILD))/$(if $(filter %_eco,$(1)),eco/hll_partition/views,hll_partition/views)/hll_partition_$(2).lib)
+paths_top = $(patsubst %_fast,%,$(patsubst %_eco,%,$(1)))
+paths_sdc = constraints/$(call paths_top,$(1))$(if $(filter %_fast,$(1)),_fast)/func.sdc
+paths_partition_views = $(if $(filter %_eco,$(1)),eco/hll_partition/views,$(if $(filter %_fast,$(1)),fast/hll_partition/views,hll_partition/views))
+paths_views = $(if $(filter hll_slice%,$(1)),$(abspath $(BUILD))/$(call paths_partition_views,$(1))/hll_partition_$(2).lib)
 paths_checks_SS := setup hold
 paths_checks_FF := hold
 

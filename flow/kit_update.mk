@@ -15,12 +15,13 @@ KIT_UPDATE_RULES := $(KIT_UPDATE_PLATFORM)/rcx_patterns.rules
 KIT_UPDATE_KIT := --liberty $(KIT_UPDATE_LIBERTY) --tech-lef $(KIT_UPDATE_TECH_LEF) --cell-lef $(KIT_UPDATE_CELL_LEF) \
 	--layer-rc $(KIT_UPDATE_LAYER_RC) --rules $(KIT_UPDATE_RULES)
 
-# Derived views, all under one folder with the kit's file names. The stamp
+# Derived views, all under one folder with the kit's file names. They are
+# derived again when the script or the list of kit files changes. The stamp
 # lists their checksums, so that a stage that reads them runs again when one
 # changes.
 KIT_UPDATE_STAMP := $(KIT_UPDATE_VIEWS)/derived.stamp
-$(KIT_UPDATE_STAMP): scripts/kit_update.py scripts/banned_share.py flow/kit_update.mk flow/partition.mk flow/slice.mk \
-		$(KIT_UPDATE_LIBERTY) $(KIT_UPDATE_TECH_LEF) $(KIT_UPDATE_CELL_LEF) $(KIT_UPDATE_LAYER_RC) $(KIT_UPDATE_RULES)
+$(eval $(call input_hash,$(KIT_UPDATE_BUILD)/hash/derive,scripts/kit_update.py scripts/banned_share.py,$(KIT_UPDATE_KIT)))
+$(KIT_UPDATE_STAMP): $(KIT_UPDATE_BUILD)/hash/derive
 	@echo "kit update: deriving the views"
 	@mkdir -p $(KIT_UPDATE_VIEWS) $(KIT_UPDATE_LOGS)
 	@python3 scripts/kit_update.py $(KIT_UPDATE_KIT) --out $(KIT_UPDATE_VIEWS) --jobs $(KIT_UPDATE_JOBS) \

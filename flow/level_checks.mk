@@ -10,8 +10,14 @@ LEVEL_PARTITION_NETLIST ?= $(PARTITION_FINAL)/$(PARTITION).v
 LEVEL_SLICE_DATABASE ?= $(SLICE_RESULTS)/12_final.odb
 LEVEL_SLICE_NETLIST ?= $(SLICE_FINAL)/hll_slice.v
 
-# Banned cells, in percent of the kit's cell instances
+# Banned cells, in percent of the kit's cell instances. The fast grade is built
+# on the kit update's views, so it may hold none, and its netlists are read
+# with the kit's own files, which still hold the banned cells.
 LEVEL_LIBERTY ?= $(filter-out %fakeregfile_128x64.lib,$(PARTITION_LIBERTY))
+ifeq ($(GRADE),fast)
+LEVEL_LIBERTY := $(call kit_liberty,SS,LVT RVT SLVT)
+LEVEL_BANNED_SHARE := 0
+endif
 LEVEL_BANNED_SHARE ?= 10
 
 # Inputs by level name

@@ -4,7 +4,8 @@ PARTITION        := hll_partition
 PARTITION_BUILD  := $(abspath $(BUILD))/$(PARTITION)
 PARTITION_FLOW   := flow/partition
 GRADE            ?= release
-PARTITION_SDC    ?= constraints/$(PARTITION)$(if $(filter fast,$(GRADE)),_fast)/func.sdc
+GRADE_SUFFIX     := $(if $(filter fast,$(GRADE)),_fast)
+PARTITION_SDC    ?= constraints/$(PARTITION)$(GRADE_SUFFIX)/func.sdc
 PARTITION_LOGS   := $(PARTITION_BUILD)/logs
 PARTITION_REPORTS := $(PARTITION_BUILD)/reports
 

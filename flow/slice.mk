@@ -9,7 +9,7 @@ SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_HASH := $(SLICE_BUILD)/hash
 SLICE_FINAL := $(SLICE_BUILD)/final
 SLICE_NETLIST := $(SLICE_SYNTH)/hll_slice.v
-SLICE_SDC := constraints/hll_slice$(if $(filter fast,$(GRADE)),_fast)/func.sdc
+SLICE_SDC := constraints/hll_slice$(GRADE_SUFFIX)/func.sdc
 
 # Partition views and layout, written from the routed partition
 SLICE_PARTITION_VIEWS ?= $(abspath $(BUILD))/hll_partition/views

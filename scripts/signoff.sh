@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 BUILD=$(realpath -m "${BUILD:-build}")
 THREADS=${THREADS:-8}
-LEVELS=${LEVELS:-"hll_partition hll_slice hll_partition_eco hll_slice_eco"}
+LEVELS=${LEVELS:-"hll_partition hll_slice hll_partition_eco hll_slice_eco hll_partition_fast hll_slice_fast"}
 SIGNOFF_OUT=$BUILD/signoff
 CHECKS=$BUILD/signoff_checks
 PARTITION=$BUILD/hll_partition
@@ -24,13 +24,13 @@ result() {
     local name=$1 verdict=$2 detail=$3
     if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
-        results+=("$(printf '%-24s pass  %s' "$name" "$detail")")
+        results+=("$(printf '%-28s pass  %s' "$name" "$detail")")
     else
         failed=$((failed + 1))
         if grep -qx "$name" <<< "$pending_keys"; then
-            results+=("$(printf '%-24s FAIL  %s (listed in signoff/pending)' "$name" "$detail")")
+            results+=("$(printf '%-28s FAIL  %s (listed in signoff/pending)' "$name" "$detail")")
         else
-            results+=("$(printf '%-24s FAIL  %s' "$name" "$detail")")
+            results+=("$(printf '%-28s FAIL  %s' "$name" "$detail")")
         fi
     fi
 }
@@ -52,10 +52,11 @@ step() {
     fi
 }
 
-# Build every level to GDS, then the kit update and the ECO of each level.
-# A stage that fails stops the run, since nothing after it can be judged.
+# Build every level of release 1.0 to GDS, then the kit update and the ECO of
+# each level, then both levels of the fast grade on the updated kit. A stage
+# that fails stops the run, since nothing after it can be judged.
 if [ "${1:-}" != "--checks-only" ]; then
-    for target in partition slice kit-update eco-partition eco-slice; do
+    for target in partition slice kit-update eco-partition eco-slice fast-partition fast-slice; do
         echo "== make $target"
         start=$SECONDS
         make --no-print-directory BUILD="$BUILD" "$target" > "$CHECKS/make_$target.log" 2>&1 || {
@@ -68,8 +69,9 @@ if [ "${1:-}" != "--checks-only" ]; then
     done
 fi
 
-# Judge each level with the sign-off command, partition first, then the ECO
-# of each on the kit update. SIGNOFF_FLAGS adds --record or --release.
+# Judge each level with the sign-off command, partition first: release 1.0,
+# its ECO on the kit update, then the fast grade. SIGNOFF_FLAGS adds --record
+# or --release.
 if [ "${1:-}" != "--checks-only" ]; then
     for level in $LEVELS; do
         log=$SIGNOFF_OUT/$level.log
@@ -86,38 +88,64 @@ if [ "${1:-}" != "--checks-only" ]; then
     done
 fi
 
-# Routed netlists without physical cells, for the simulations
-routed="SCAN_BUILD=$CHECKS/scan SCAN_PARTITION_DATABASE=$PARTITION/6_3_fill.odb SCAN_SLICE_DATABASE=$SLICE/layout/12_final.odb"
+# Own checks of one grade's routed levels, named with the grade's suffix
+#   grade_checks MAKE_PREFIX SUFFIX PARTITION_BUILD SLICE_BUILD CHECKS_FOLDER
+grade_checks() {
+    local prefix=$1 suffix=$2 partition=$3 slice=$4 folder=$5
+    local partition_export=$SIGNOFF_OUT/hll_partition$suffix
+    local slice_export=$SIGNOFF_OUT/hll_slice$suffix
+    mkdir -p "$folder"
 
-# Scan shift through every chain of both levels
-step scan_shift_partition make --no-print-directory $routed scan-shift-partition
-step scan_shift_slice make --no-print-directory $routed scan-shift-slice
+    # Scan shift through every chain of both levels, on routed netlists
+    # without physical cells
+    local routed="SCAN_BUILD=$folder/scan SCAN_PARTITION_DATABASE=$partition/6_3_fill.odb \
+        SCAN_SLICE_DATABASE=$slice/layout/12_final.odb"
+    step scan_shift_partition$suffix make --no-print-directory $routed ${prefix}scan-shift-partition
+    step scan_shift_slice$suffix make --no-print-directory $routed ${prefix}scan-shift-slice
 
-# Four-state reset of both routed levels
-reset="RESET_BUILD=$CHECKS/reset RESET_PARTITION_NETLIST=$CHECKS/scan/hll_partition.v RESET_SLICE_NETLIST=$CHECKS/scan/hll_slice.v"
-step reset_partition make --no-print-directory $reset reset-sim-partition
-step reset_slice make --no-print-directory $reset reset-sim-slice
+    # Four-state reset of both routed levels
+    local reset="RESET_BUILD=$folder/reset RESET_PARTITION_NETLIST=$folder/scan/hll_partition.v \
+        RESET_SLICE_NETLIST=$folder/scan/hll_slice.v"
+    step reset_partition$suffix make --no-print-directory $reset ${prefix}reset-sim-partition
+    step reset_slice$suffix make --no-print-directory $reset ${prefix}reset-sim-slice
 
-# Clock crossings of the RTL with a random synchronizer delay, long sweep
+    # Flat timing on the sign-off command's extraction of each level
+    step flat_timing$suffix make --no-print-directory FLAT_BUILD="$folder/flat" FLAT_THREADS="$THREADS" \
+        FLAT_PARTITION_EXPORT="$partition_export" FLAT_SLICE_EXPORT="$slice_export" ${prefix}flat-timing
+
+    # Delay from rst_reg_n to reg_ack on the routed slice
+    step reset_ack$suffix make --no-print-directory FLAT_BUILD="$folder/flat" FLAT_SLICE_EXPORT="$slice_export" \
+        RESET_ACK_PARTITION_LIB="$partition/views/hll_partition_SS.lib" ${prefix}reset-ack-delay
+
+    # Floorplan, Vt share, chains and banned cells of each routed level
+    step layout_partition$suffix make --no-print-directory LEVEL_BUILD="$folder/layout" ${prefix}level-checks-partition
+    step layout_slice$suffix make --no-print-directory LEVEL_BUILD="$folder/layout" ${prefix}level-checks-slice
+
+    # Clock insertion delay and skew of each level
+    local clocks="CLOCK_BUILD=$folder/clocks CLOCK_PARTITION_EXPORT=$partition_export \
+        CLOCK_SLICE_EXPORT=$slice_export"
+    step clocks_partition$suffix make --no-print-directory $clocks ${prefix}clock-check-partition
+    step clocks_slice$suffix make --no-print-directory $clocks ${prefix}clock-check-slice
+
+    # Slew at every clock tree pin, at each corner and mode. Release 1.0's
+    # constraints set no clock-path limit, so its run gives figures only.
+    local slew="CLOCK_SLEW_BUILD=$folder/clock_slew CLOCK_SLEW_PARTITION_EXPORT=$partition_export \
+        CLOCK_SLEW_SLICE_EXPORT=$slice_export"
+    step clock_slew_partition$suffix make --no-print-directory $slew ${prefix}clock-slew-partition
+    step clock_slew_slice$suffix make --no-print-directory $slew ${prefix}clock-slew-slice
+
+    # Cycles from merge_start to the completion toggle, at the grade's period
+    step pass_timing$suffix make --no-print-directory PASS_TIMING_BUILD="$folder/pass_timing" ${prefix}pass-timing
+}
+
+# Release 1.0, then the fast grade
+grade_checks "" "" "$PARTITION" "$SLICE" "$CHECKS"
+grade_checks fast- _fast "$BUILD/fast/hll_partition" "$BUILD/fast/hll_slice" "$CHECKS/fast"
+
+# Clock crossings of the RTL with a random synchronizer delay, long sweep.
+# Both grades have the same RTL.
 step crossing_sweep make --no-print-directory CROSSING_BUILD="$CHECKS/crossing" CROSSING_THREADS="$THREADS" \
     SWEEP=long crossing-sweep
-
-# Flat timing on the sign-off command's extraction of each level
-step flat_timing make --no-print-directory FLAT_BUILD="$CHECKS/flat" FLAT_THREADS="$THREADS" \
-    FLAT_PARTITION_EXPORT="$SIGNOFF_OUT/hll_partition" FLAT_SLICE_EXPORT="$SIGNOFF_OUT/hll_slice" flat-timing
-
-# Delay from rst_reg_n to reg_ack on the routed slice
-step reset_ack make --no-print-directory FLAT_BUILD="$CHECKS/flat" FLAT_SLICE_EXPORT="$SIGNOFF_OUT/hll_slice" \
-    RESET_ACK_PARTITION_LIB="$PARTITION/views/hll_partition_SS.lib" reset-ack-delay
-
-# Floorplan, Vt share, chains and banned cells of each routed level
-step layout_partition make --no-print-directory LEVEL_BUILD="$CHECKS/layout" level-checks-partition
-step layout_slice make --no-print-directory LEVEL_BUILD="$CHECKS/layout" level-checks-slice
-
-# Clock insertion delay and skew of each level
-clocks="CLOCK_BUILD=$CHECKS/clocks CLOCK_PARTITION_EXPORT=$SIGNOFF_OUT/hll_partition CLOCK_SLICE_EXPORT=$SIGNOFF_OUT/hll_slice"
-step clocks_partition make --no-print-directory $clocks clock-check-partition
-step clocks_slice make --no-print-directory $clocks clock-check-slice
 
 # Banned cells and kept instances of the kit update's ECO
 step eco make --no-print-directory eco-check
@@ -128,7 +156,6 @@ echo "Sign-off summary"
 for line in "${results[@]}"; do
     echo "  $line"
 done
-echo "  clock_tree_slew          not run: the constraints set no clock-path slew limit"
 echo "$passed passed, $failed failed"
 if [ "${1:-}" = "--checks-only" ]; then
     [ $failed -eq 0 ] && echo "OWN CHECKS PASS: the sign-off command was not run here" || echo "OWN CHECKS FAIL"
