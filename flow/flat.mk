@@ -180,3 +180,23 @@ worst-paths: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
 		$(PATHS_STA) -no_init -exit scripts/worst_paths.tcl > $(PATHS_BUILD)/$(level)/$(corner).log 2>&1 || status=1; \
 		grep -E "^(setup|hold|FAIL)" $(PATHS_BUILD)/$(level)/$(corner).log; )) \
 	exit $$status
+
+# Paths into each macro's write port, setup at SS and hold at FF, on a
+# partition's sign-off exports: the bank loop's slack, the macro clock
+# arrivals and the hold buffers on each worst path
+BANK_BUILD := $(FLAT_BUILD)/bank_loop
+BANK_EXPORT ?= $(abspath $(BUILD))/signoff/hll_partition$(GRADE_SUFFIX)
+BANK_SDC ?= constraints/hll_partition$(GRADE_SUFFIX)/func.sdc
+bank_side_SS := max
+bank_side_FF := min
+
+.PHONY: bank-loop
+bank-loop: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
+	@status=0; \
+	$(foreach corner,SS FF, \
+		BANK_REPORT=$(BANK_BUILD)/$(corner).rpt BANK_CORNER=$(corner) BANK_SIDE=$(bank_side_$(corner)) \
+		BANK_ROOT=$(CURDIR) BANK_SDC=$(abspath $(BANK_SDC)) BANK_LIBERTY='$(call flat_liberty,$(corner))' \
+		BANK_NETLIST=$(BANK_EXPORT)/layout/final.v BANK_SPEF=$(BANK_EXPORT)/parasitics/$(corner).spef \
+		$(PATHS_STA) -no_init -exit scripts/bank_loop.tcl > $(BANK_BUILD)_$(corner).log 2>&1 || status=1; \
+		tail -1 $(BANK_BUILD)_$(corner).log; cat $(BANK_BUILD)/$(corner).rpt 2>/dev/null; ) \
+	exit $$status
