@@ -5,13 +5,13 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 BUILD=${BUILD:-build/ci}
 THREADS=${THREADS:-6}
+FAST_THREADS=${FAST_THREADS:-6}
 SIGNOFF_OUT=$BUILD/signoff
+RESULTS=$BUILD/results.txt
 mkdir -p "$BUILD" "$SIGNOFF_OUT"
-passed=0
-failed=0
-failures=()
+rm -f "$RESULTS"
 
-# Run one named step and keep its log
+# Run one named step, keep its log and add its result to the results file
 step() {
     local name=$1
     shift
@@ -19,11 +19,10 @@ step() {
     local start=$SECONDS
     echo "== $name"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $name" >> "$RESULTS"
         echo "   pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name" >> "$RESULTS"
         echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -15 "$log" | sed 's/^/   | /'
     fi
@@ -35,6 +34,28 @@ signoff_step() {
     local status=$?
     [ $status -eq 0 ] || return $status
 }
+
+# The fast grade's checks run beside release 1.0's, on threads of their own:
+# function of both fast levels, the kit update's views, the fast partition
+# through global placement with its gate and equivalence, and the early
+# sign-off of both fast levels. Their progress goes to a log of its own.
+fast_checks() {
+    step function_partition_fast signoff_step signoff/hll_partition_fast.toml --only lock,design,bench \
+        --out "$SIGNOFF_OUT/function_partition_fast"
+    step function_slice_fast signoff_step signoff/hll_slice_fast.toml --only lock,design,bench \
+        --out "$SIGNOFF_OUT/function_slice_fast"
+    step partition_gate_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-partition-gate
+    step partition_equivalence_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" \
+        EQUIVALENCE_DATABASE="$PWD/$BUILD/fast/hll_partition/3_3_scan_stitch.odb" fast-partition-equivalence
+    step partition_floorplan_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-partition-checks
+    step early_partition_fast signoff_step signoff/hll_partition_fast.toml \
+        --early "$BUILD/fast/hll_partition/3_3_scan_stitch.def" --out "$SIGNOFF_OUT/early_partition_fast"
+    step slice_synthesis_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-slice-synth
+    step early_slice_fast signoff_step signoff/hll_slice_fast.toml \
+        --early "$BUILD/fast/hll_slice/synth/hll_slice.v" --out "$SIGNOFF_OUT/early_slice_fast"
+}
+fast_checks > "$BUILD/fast_checks.log" 2>&1 &
+fast_pid=$!
 
 # Reference model
 step model python3 -m pytest -q model
@@ -70,9 +91,15 @@ step early_slice signoff_step signoff/hll_slice.toml \
     --early "$BUILD/hll_slice/synth/hll_slice.v" --out "$SIGNOFF_OUT/early_slice"
 step slice_reset make BUILD="$BUILD" TOOL_THREADS="$THREADS" reset-sim-slice
 
+# The fast grade's checks
+wait $fast_pid
+echo "== fast grade (log in $BUILD/fast_checks.log)"
+sed 's/^/   /' "$BUILD/fast_checks.log"
+
 # Summary
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
+passed=$(grep -c "^pass " "$RESULTS")
+failed=$(grep -c "^FAIL " "$RESULTS")
+grep "^FAIL " "$RESULTS" | sed 's/^FAIL /failed: /'
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$passed" -eq 21 ] || echo "FAIL: $passed steps passed and 21 were expected"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
