@@ -1,4 +1,4 @@
-# Hand-off views of both levels, frozen and after the kit update ECO
+# Hand-off views of both levels: frozen, after the kit update ECO, and the fast grade
 
 # Uses the partition, slice, flat, kit update and ECO includes, so it comes after them
 
@@ -9,14 +9,15 @@ HANDOFF_THREADS ?= 4
 export HANDOFF_THREADS
 HANDOFF_RUN ?= $(shell date -u +%Y%m%dT%H%M%SZ)
 HANDOFF_TOLERANCE_PS ?= 1.0
-HANDOFF_DESIGNS := frozen eco
+HANDOFF_DESIGNS := frozen eco fast
 HANDOFF_LEVELS := hll_partition hll_slice
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Routed databases and GDS of each design. They are read, and are not
 # prerequisites, so that the hand-off never rebuilds a level: make partition,
-# slice, eco-partition and eco-slice first.
+# slice, eco-partition, eco-slice, fast-partition and fast-slice first.
+HANDOFF_FAST := $(abspath $(BUILD))/fast
 handoff_database_frozen_hll_partition := $(PARTITION_FINAL)/hll_partition.odb
 handoff_database_frozen_hll_slice := $(SLICE_FINAL)/hll_slice.odb
 handoff_database_eco_hll_partition := $(ECO_PARTITION_FINAL)/hll_partition.odb
@@ -25,10 +26,15 @@ handoff_gds_frozen_hll_partition := $(PARTITION_FINAL)/hll_partition.gds
 handoff_gds_frozen_hll_slice := $(SLICE_FINAL)/hll_slice.gds
 handoff_gds_eco_hll_partition := $(ECO_PARTITION_FINAL)/hll_partition.gds
 handoff_gds_eco_hll_slice := $(ECO_SLICE_FINAL)/hll_slice.gds
+handoff_database_fast_hll_partition := $(HANDOFF_FAST)/hll_partition/final/hll_partition.odb
+handoff_database_fast_hll_slice := $(HANDOFF_FAST)/hll_slice/final/hll_slice.odb
+handoff_gds_fast_hll_partition := $(HANDOFF_FAST)/hll_partition/final/hll_partition.gds
+handoff_gds_fast_hll_slice := $(HANDOFF_FAST)/hll_slice/final/hll_slice.gds
 
 # Partition views that each slice was built and signed off on
 handoff_partition_views_frozen := $(PARTITION_VIEWS)
 handoff_partition_views_eco := $(ECO_PARTITION_VIEWS)
+handoff_partition_views_fast := $(HANDOFF_FAST)/hll_partition/views
 
 # Layouts as DEF with their LEF, layer values and extraction rules, for
 # extraction in OpenROAD. The kit has one set of rules, so the slow, typical
@@ -41,16 +47,28 @@ handoff_lef_frozen_hll_partition := $(PARTITION_LEF)
 handoff_lef_frozen_hll_slice := $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(PARTITION_VIEWS)/hll_partition.lef
 handoff_lef_eco_hll_partition := $(ECO_PARTITION_LEF)
 handoff_lef_eco_hll_slice := $(ECO_SLICE_LEF)
+handoff_def_fast_hll_partition := $(HANDOFF_FAST)/hll_partition/final/hll_partition.def
+handoff_def_fast_hll_slice := $(HANDOFF_FAST)/hll_slice/final/hll_slice.def
+handoff_lef_fast_hll_partition := $(ECO_PARTITION_LEF)
+handoff_lef_fast_hll_slice := $(ECO_TECH_LEF) $(ECO_CELL_LEFS) $(handoff_partition_views_fast)/hll_partition.lef
 handoff_layer_rc_frozen := $(SLICE_PLATFORM)/setRC.tcl
 handoff_layer_rc_eco := $(ECO_LAYER_RC)
+handoff_layer_rc_fast := $(ECO_LAYER_RC)
 handoff_rules_frozen := $(SLICE_PLATFORM)/rcx_patterns.rules
 handoff_rules_eco := $(ECO_RULES)
+handoff_rules_fast := $(ECO_RULES)
+
+# Constraints of each design. The fast grade has its own.
+handoff_sdc_frozen = constraints/$(1)/$(2).sdc
+handoff_sdc_eco = constraints/$(1)/$(2).sdc
+handoff_sdc_fast = constraints/$(1)_fast/$(2).sdc
 
 # Cell views at a corner. The kit's sequential views put a condition on the
 # clock gates' clock arcs, so that OpenSTA leaves the registers behind a gate
 # untimed once its enable is held at 1, as scan_en is in shift mode. They are
 # taken from copies without it, as flat timing and the sign-off command do,
-# and the copies are delivered.
+# and the copies are delivered. The fast grade is built on the kit update's
+# views, as the ECO is.
 HANDOFF_ECO_SEQUENTIAL := $(HANDOFF_WORK)/liberty/eco
 handoff_eco_sequential = $(addprefix $(HANDOFF_ECO_SEQUENTIAL)/,$(notdir $(filter %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib,$(call eco_liberty,$(1)))))
 handoff_sequential_frozen = $(call flat_sequential,$(1))
@@ -58,6 +76,8 @@ handoff_sequential_eco = $(call handoff_eco_sequential,$(1))
 handoff_cells_frozen = $(call flat_liberty,$(1))
 handoff_cells_eco = $(call handoff_eco_sequential,$(1)) $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib,$(call eco_liberty,$(1))) \
 	$(ECO_MACRO_LIB)
+handoff_sequential_fast = $(call handoff_sequential_eco,$(1))
+handoff_cells_fast = $(call handoff_cells_eco,$(1))
 
 $(HANDOFF_ECO_SEQUENTIAL)/%.lib: $(KIT_UPDATE_VIEWS)/lib/%.lib
 	@mkdir -p $(@D)
@@ -73,6 +93,7 @@ handoff_liberty = $(foreach file,$(call handoff_cells_$(1),$(3)),$(if $(filter $
 # Sign-off run of a design and level
 handoff_signoff_frozen = $(abspath $(BUILD))/signoff/$(1)
 handoff_signoff_eco = $(abspath $(BUILD))/signoff/$(1)_eco
+handoff_signoff_fast = $(abspath $(BUILD))/signoff/$(1)_fast
 
 HANDOFF_INPUTS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS), \
 	$(handoff_database_$(design)_$(level)) $(handoff_gds_$(design)_$(level)) $(handoff_def_$(design)_$(level)) \
@@ -123,7 +144,7 @@ handoff-layout: handoff-inputs
 # loaded. The slice reads the partition views that it was signed off on.
 handoff_constraints_env = HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_DATABASE=$(handoff_database_$(1)_$(2)) \
 	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(2)/spef/$(2)_SS.spef \
-	HANDOFF_SDC=$(abspath constraints/$(2)/$(3).sdc) HANDOFF_OUT_SDC=$(HANDOFF)/$(1)/$(2)/sdc/$(2)_$(3).sdc \
+	HANDOFF_SDC=$(abspath $(call handoff_sdc_$(1),$(2),$(3))) HANDOFF_OUT_SDC=$(HANDOFF)/$(1)/$(2)/sdc/$(2)_$(3).sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)='$(call handoff_cells_$(1),$(corner)) \
 		$(if $(filter hll_slice,$(2)),$(handoff_partition_views_$(1))/hll_partition_$(corner).lib)')
 
