@@ -306,3 +306,73 @@ every other constraint of the functional mode, and fails if it exceeds
 2,200 ps. ``make signoff`` runs it, and ``make reset-ack-delay-fault`` shows it
 failing on a longer output delay and on constraints without the exception.
 The delay of each sign-off run is in its record.
+
+
+Fast grade
+----------
+
+The fast grade's constraints are in ``constraints/hll_partition_fast`` and
+``constraints/hll_slice_fast``. They are release 1.0's with a 870 ps
+``clk_core`` period in ``func``, a slew limit on clock paths, the partition's
+budgets split again, and every 943 ps bound of the slice replaced by 870 ps.
+The slice's port budgets stay in picoseconds (400, 470, 450, 1,600 and
+1,800 ps), because the neighbours' wires do not get faster.
+
+Setup uncertainty leaves 842 ps of the cycle. Release 1.0's split left the
+partition 155 ps inside, and at 0.870 ns it would leave 82 ps. Timed on
+release 1.0's layout, the partition's input paths need about 150 ps at SS
+(the port buffer, the hold buffers that the 0 ps minimum delay calls for at
+FF, and the setup of a scan flop), and its output paths about 125 ps (clock to
+output and the port buffer). The slice's share of the same paths, taken from
+flat timing of release 1.0 (run r08), is at most about 400 ps on S0 to S1 and
+300 ps on S6 to S7. The partition therefore keeps 202 ps inside and the slice
+gets 640 ps, which leaves each side about 50 ps or more.
+
+``rst_n`` and ``merge_start`` reach every register and clock gate enable of
+the partition through a buffer tree, and the gates' enables are captured by a
+clock that arrives early at the gate. With 350 ps outside, the fast partition
+missed by 30.6 ps at a bank's clock gate (run r13). The slice's paths to these
+pins keep 276.4 ps and 344.6 ps at 0.943 ns in release 1.0, so the slice gets
+250 ps and the partition keeps 592 ps.
+
+.. list-table:: Partition budgets, fast grade
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside
+   * - ``key_valid``, ``key_data``, ``epoch_swap``
+     - 640 ps
+     -
+     - 202 ps
+   * - ``key_ready``, ``hash_valid``, ``hash_data``, ``merge_valid``,
+       ``merge_data``, ``drained``, ``init_done``
+     -
+     - 640 ps
+     - 202 ps
+   * - ``rst_n``, ``merge_start``
+     - 250 ps
+     -
+     - 592 ps
+   * - ``scan_in``, ``scan_out``
+     - 522 ps (60% of the period)
+     - 522 ps
+     - 320 ps
+
+The slice's ``clk_core`` scan ports get 25% of the period (218 ps) in
+``func``. Shift mode keeps release 1.0's scan delays, and its functional port
+delays are those above.
+
+The slew limit on clock paths is 75 ps at every pin of the tree, buffers,
+gates and clock pins alike, at both levels and in both modes
+(``set_max_transition -clock_path``). The specification's ceiling is 10% of
+the core period, 87 ps. The limit sits below it for two reasons. The sign-off
+holds the slew at every register clock pin to 60 ps at TT, and release 1.0's
+tree reads 1.14 times as much at SS as at TT at its worst pin (57.1 ps against
+50.0 ps), so a register clock pin at 68 ps at SS just meets that bar. The
+trunk's buffer inputs, which are not register clock pins, run highest in the
+tree (57.1 ps at SS in release 1.0's partition, 60.5 ps at the slice) and get
+the 75 ps with about 15 ps for the derived views' 12% more capacitance on M1
+to M4, where the tree's leaf wires run. ``make clock-slew-partition`` and
+``make clock-slew-slice`` measure it.

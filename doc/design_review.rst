@@ -7,7 +7,9 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets and reported the faults that
 they could show. Findings R1 to R16 came from that review, and R17 to R19 from a
 second review of the corrected plan. R20 to R23 came from reading the landed
-design against the requirements after the routed freeze. Every fix below is part of the
+design against the requirements after the routed freeze. R24 to R32 came from a
+review of the fast grade's plan by a reviewer who was given only the
+requirements, the specification and the fast grade's work order. Every fix below is part of the
 specification. A serious finding is one that gives a wrong result, a lost key, a
 hang or a missed target, and each is covered by a testbench run or a flow run.
 
@@ -234,3 +236,83 @@ Testbench runs are named by their ``test`` plusarg.
      - Every level's figures are recorded by one ``make signoff`` at one
        commit, and the targets table is brought to that run.
      - the whole sign-off run r08
+   * - R24
+     - The slice's path from a partition's ``merge_data`` into the merge
+       unit had +68.2 ps at 0.943 ns in release 1.0, so -4.8 ps at 0.870 ns on
+       the same layout. Its slice share, about 724 ps, exceeds the 640 ps that
+       the fast split gives the slice.
+     - serious
+     - No change to the split. The fast slice is synthesized, placed and
+       repaired for 0.870 ns, and the path then keeps +87.2 ps at SS, so the
+       slice's share is within the 640 ps.
+     - fast slice sign-off (``slack``), run r14
+   * - R25
+     - "No RTL change" rested on a partition run alone. The slice's estimate
+       divider (-36.2 ps), the rest of the estimate unit (-17.8 ps) and the
+       merge unit (-22.8 ps) failed at 0.870 ns on release 1.0's ECO layout,
+       with one spare cycle (527 of 528) among them.
+     - serious
+     - The fast slice was built before the decision was written: +30.6 ps at
+       global route, and every slack item of its sign-off passes. The merge
+       pass is measured at 527 cycles at both periods.
+     - run r14, ``make pass-timing`` (run r16)
+   * - R26
+     - The bank loop was argued from the macros' mean clock arrival, which
+       says nothing of one loop. In release 1.0 bank 3's write clock came
+       38 ps before its launching flop, and the first fast run showed the hold
+       repair padding macro inputs.
+     - serious
+     - The specification gives each macro's clock arrivals and its loop's
+       worst setup and hold with the hold buffers on the path. The fallback is
+       a later write clock for one macro's gate, paid for in hold.
+     - ``make bank-loop`` on each partition's sign-off run (runs r08, r13)
+   * - R27
+     - The ninth-cycle fallback put a register at the existing S3 boundary,
+       which gains no slack when all four mixer stages miss, and left out that
+       a later FIFO write lengthens the ready round trip, so that a FIFO could
+       overflow by one entry.
+     - serious
+     - The fallback is written as a five-stage mixer with one more FIFO
+       reserve entry and about 130 more flops per lane. It was not needed.
+     - specification, fast grade decisions
+   * - R28
+     - The plan had no supply derivation for the higher current: at the
+       clock ratio alone the slice's 0.89% drop becomes about 0.97% of its
+       1.0%.
+     - serious
+     - The fast slice's M8 and M9 straps are derived from its current, and
+       the bump pitch estimate is made again for the fast grade.
+     - fast slice sign-off (``ir``), run r15
+   * - R29
+     - The plan did not say how the unchanged testbench runs at 0.870 ns.
+       Times in nanoseconds fall later in cycles, and a reset length in
+       nanoseconds would no longer be 16 cycles.
+     - minor
+     - The testbench takes ``+period_ns`` from the sign-off command and
+       counts reset lengths in cycles of it. The parity run fails by itself if
+       its corruption misses the idle sketch. All eleven runs pass at 0.870 ns.
+     - fast levels' sign-off (``bench``, ``gatesim``)
+   * - R30
+     - Hold across the hierarchy seemed checked at FF only.
+     - minor
+     - No change. The flat timing run checks hold at SS and at FF, with S0 to
+       S1 and S6 to S7 reported apart.
+     - ``make fast-flat-timing`` in ``make signoff``
+   * - R31
+     - The plan quoted S6 to S7 as keeping about 300 ps at 0.870 ns, where
+       502.5 ps less 73 ps is about 430 ps, and did not count the partition's
+       larger inside share into S0 to S1.
+     - minor
+     - Figures corrected. The fast grade's flat timing gives S0 to S1
+       +314.0 ps and S6 to S7 +376.0 ps at SS.
+     - ``make fast-flat-timing``
+   * - R32
+     - The plan left out figures that an integrator or verifier needs: the
+       cell count against release 1.0, the fast insertion delay and skew, and
+       the synchronizers' mean time between failures.
+     - minor
+     - The specification compares both grades' partitions, the integration
+       guide's fast grade section gives the clock figures, and the mean time
+       between failures is listed as not analysed, since the kit gives no
+       metastability data.
+     - specification, integration guide

@@ -5,18 +5,21 @@ Hooking-HLL slice sign-off
 The slice is signed off when ``make signoff`` gives ``SIGNOFF PASS`` from the
 sign-off command at every level and every check of the project's own passes.
 ``make signoff`` builds both levels from the checkout to GDS, derives the kit
-update's views and runs the ECO on each level, runs the command on the
-partition, the slice and the two ECOs, and then runs the project's checks on
-the same layouts. Its last lines give one line per item and either
+update's views and runs the ECO on each level, builds both levels of the fast
+grade on those views, runs the command on all six levels (the partition, the
+slice, the two ECOs and the two fast levels), and then runs the project's
+checks on the same layouts. Its last lines give one line per item and either
 ``SIGNED OFF`` or ``NOT SIGNED OFF``. ``SIGNOFF_FLAGS`` passes ``--record``,
-``--release`` or both to the command, and the time of each stage is printed
+or ``--release`` to the command (a run takes one of them, never both), and the time of each stage is printed
 as it ends.
 
 The command's configurations are in ``signoff/``: ``hll_partition.toml`` and
 ``hll_slice.toml`` include the locked limits of each level, and
 ``hll_partition_eco.toml`` and ``hll_slice_eco.toml`` judge the kit update's ECO
 of each level with the same limits, the derived views and a table of what the
-ECO must leave as frozen. Each level's run
+ECO must leave as frozen. ``hll_partition_fast.toml`` and
+``hll_slice_fast.toml`` judge the fast grade with its own locked limits
+(0.870 ns) and the derived views. Each level's run
 writes its report and its exports (netlist, DEF, parasitics per corner) to
 ``build/signoff/<level>/``, and the project's checks read those exports, so
 that both judge the same extraction.
@@ -29,7 +32,11 @@ from the table below.
 Project checks
 ==============
 
-These cover the targets that the command does not judge. ``make
+These cover the targets that the command does not judge. Each check of a
+routed level runs on both grades: the fast grade's have the suffix ``_fast``,
+read the fast levels' exports and constraints, and run through ``make
+fast-TARGET``. The crossing sweep and the ECO check run once, because both
+grades have the same RTL and only release 1.0 has an ECO. ``make
 signoff-checks`` runs them alone on the last run's exports, and ``make
 signoff-faults`` runs each on bad inputs, which it must reject.
 
@@ -56,10 +63,23 @@ signoff-faults`` runs each on bad inputs, which it must reject.
        at SS and hold at SS and FF, with S0 to S1 and S6 to S7 apart
      - no negative slack
      - a clock 300 ps too fast, a partition without parasitics
+   * - ``clock_slew_partition``, ``clock_slew_slice``
+     - the slew at every pin of the clock tree (ports, buffers, gates, register
+       and macro clock pins, and at the slice the partitions' pins and trees)
+       at SS, TT and FF in both modes
+     - the SDC's clock-path limit, 75 ps at the fast grade. Release 1.0's
+       constraints set none, so its run gives figures only
+     - a leaf clock net with 50 times its resistance, a missing parasitics file
+   * - ``pass_timing``
+     - the ``clk_core`` cycles from ``merge_start`` to the completion toggle
+       over every pass of the estimate run, at the grade's period
+     - 528 cycles
+     - a limit of 526 cycles
    * - ``layout_partition``
      - utilization (standard cells, taps and macros over the core), SLVT share,
        scan flops and chains, banned cell share of the netlist
-     - 53% to 55%, 25%, 1,000 flops a chain on one clock, 10%
+     - 53% to 55%, 25%, 1,000 flops a chain on one clock, 10% (no banned
+       instance at the fast grade)
      - 30% of cells in SLVT, a core 10% larger, a broken chain, 15% of cells
        renamed to a banned class
    * - ``layout_slice``
@@ -104,6 +124,5 @@ The kit update's derived views have a check of their own (``make kit-update``),
 which fails on a banned cell left in a view or a capacitance not raised by 12%
 (``make kit-update-fault``).
 
-Clock-tree slew is not measured by a check of the project's, because the
-constraints set no slew limit on clock paths. The command holds every pin,
-clock pins included, to the Liberty limits.
+The command holds every pin, clock pins included, to the Liberty limits and
+to the SDC's limits, the fast grade's clock-path limit among them.

@@ -1099,3 +1099,189 @@ locked while the new and resized cells are legalized, and the changed nets are
 routed again incrementally. ``make eco-partition`` and ``make eco-slice`` run
 the ECO, and ``make eco-check`` counts the banned instances left and the frozen
 standard cells that keep their cell and place.
+
+
+Fast grade
+==========
+
+The fast grade is the same slice with ``clk_core`` at 0.870 ns (1.15 GHz) at
+SS, 0.63 V, 100 C. It is built on the kit update's derived views from synthesis
+on, so the updated kit is its only kit, and it is a drop-in for release 1.0:
+the outline, the ports, their edges and their order are those of release 1.0.
+``clk_reg``, the scan shift clock, the port budgets in picoseconds, the modes,
+the resets and every other target hold unchanged. Its levels are
+``hll_partition_fast`` and ``hll_slice_fast``. ``make fast-partition`` and
+``make fast-slice`` build them in ``build/fast`` with the same scripts as
+release 1.0, the fast constraints and the settings in
+``flow/partition/fast.tcl`` and ``flow/slice/fast.tcl``.
+
+Starting point
+--------------
+
+Release 1.0's routed layouts, timed at 0.870 ns with sign-off's extraction,
+miss setup in the groups below (run r12). The partition was timed twice: as
+frozen, with the kit's views, and as its kit update ECO, with the derived views
+and the 12% higher capacitance. The port paths were timed with release 1.0's
+partition budgets of 760 ps outside.
+
+.. list-table:: Failing setup endpoints at 0.870 ns, release 1.0 layouts
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Group
+     - Partition, kit's views
+     - Partition ECO, derived views
+     - Slice ECO, derived views
+   * - mixer round 1 tree (S2)
+     - 18, -30.5 ps
+     - 19, -35.8 ps
+     -
+   * - mixer round 1 add and xorshift (S3)
+     - none
+     - 10, -30.5 ps
+     -
+   * - mixer round 2 tree (S4)
+     - 21, -39.7 ps
+     - 9, -41.4 ps
+     -
+   * - mixer round 2 add (S5)
+     - none
+     - 12, -33.6 ps
+     -
+   * - bank loop (``update_select`` to ``wdata_in``, bank 3)
+     - 17, -33.2 ps
+     - none
+     -
+   * - partition inputs (keys, ``epoch_swap``)
+     - 132, -64.2 ps
+     - 132, -67.4 ps
+     -
+   * - partition outputs (hashes, ready, merge stream)
+     - 191, -40.8 ps
+     - 191, -40.3 ps
+     -
+   * - estimate divider
+     -
+     -
+     - 120, -36.2 ps
+   * - rest of the estimate unit
+     -
+     -
+     - 45, -17.8 ps
+   * - merge unit
+     -
+     -
+     - 37, -22.8 ps
+   * - S0 to S1 and S6 to S7 buses, reset and control
+     - none
+     - none
+     - none
+
+The buses have room to spare. At 0.943 ns flat timing of release 1.0 gives
+S0 to S1 +371.9 ps and S6 to S7 +502.5 ps (run r08), so at 0.870 ns they
+would keep about 300 ps and 430 ps. From the slice's side, the paths into the
+partitions' pins keep +276.4 ps (``rst_n``), +344.6 ps (``merge_start``) and
++373.7 ps (keys) at 0.943 ns, and the paths from them +500 ps (hashes, ready),
++183.4 ps (``merge_valid``) and +68.2 ps (``merge_data``, into the merge
+unit's parity check). Every port miss of the partition comes from the 760 ps
+budget, which leaves the partition 82 ps at 0.870 ns, where its input paths
+need about 150 ps with their hold buffers and its output paths about 125 ps.
+
+Decisions
+---------
+
+* **Latency stays 8 cycles.** The ninth cycle is not used. The buses do not
+  need it, as shown above. The mixer misses by 31 to 41 ps on release 1.0's
+  netlist, which was synthesized for 0.943 ns on the kit's views. Synthesized
+  for 0.870 ns on the derived views and repaired with 20 ps in hand, the fast
+  partition signs off with +29.3 ps, and no mixer path fails (run r13), so
+  the mixer does not need it either.
+* **The fallback for the mixer** would have been an RTL change under a define:
+  the two rounds spread over five stages in place of four, with the carry-save
+  trees cut at a level that splits each stage's depth. A register placed at an
+  existing stage boundary would gain nothing, because all four stages miss.
+  The extra stage moves the FIFO write one edge later, so the ready round trip
+  grows by one cycle and each FIFO must reserve one more entry (the section on
+  lane FIFOs and ready counts the reserve). It also adds about 130 flops to
+  each lane's chains. It was not needed and is not built.
+* **The SLVT budget buys repair headroom.** The fast partition has 9.0% SLVT
+  cells, and the repair swapped the threshold of 433 cells in one round on the
+  global routes. The share left under the 25% limit is kept for the repairs on
+  the mixer trees and the estimate divider.
+* **No RTL change.** The bank loop, the mixer, the merge unit and the estimate
+  divider close by synthesis and repair at 0.870 ns. The fast slice has
+  +30.6 ps at global route and signs off its setup (run r14), and its path from
+  a partition's ``merge_data`` into the merge unit keeps +87.2 ps. The fast
+  grade therefore has no define, and its design files name release 1.0's RTL.
+  Release 1.0 builds as before, and its four routed DEFs are the regression.
+  The merge pass still takes 527 cycles, measured at both periods (run r16).
+* **The partition's port budgets are split again** for the shorter cycle (the
+  constraints guide derives them). The partition keeps 202 ps inside at the
+  key, hash and merge edges, and 592 ps for ``rst_n`` and ``merge_start``. The
+  slice gets 640 ps and 250 ps.
+* **The macro clock pins stay on their own gates**, as in release 1.0, with no
+  skew. Each macro's write and read clocks arrive within 1 ps of each other,
+  and across the eight macros between 162.1 and 172.9 ps at SS. Every bank's
+  loop into the write data keeps at least +90.5 ps at SS with at most one hold
+  buffer on its worst path, and at least +21.3 ps of hold at FF (run r13).
+  In release 1.0, bank 3's loop had +39.8 ps at 0.943 ns with five hold buffers
+  on a path from ``update_select``. The fresh placement no longer puts that
+  path near its hold limit. Should a loop miss at sign-off, the fix is a
+  later write clock for that macro's gate, paid for in hold, because the loop
+  sets the throughput and cannot take a pipeline stage.
+* **Clock slew is limited** to 75 ps on every clock path, in both modes. The
+  constraints guide derives the value. The tree is built to meet it at SS, and
+  ``make clock-slew-partition`` and ``make clock-slew-slice`` measure it at
+  every tree pin at SS, TT and FF in both modes, the partitions' trees and
+  macro clock pins inside the slice included.
+* **The testbench runs unchanged** at the fast period. It reads
+  ``+period_ns``, which the sign-off command sets to 0.870, and counts reset
+  lengths in cycles of that period. The times that it takes in nanoseconds
+  (``+corrupt_ns``, ``+macro_counts_ns``) fall later in cycles, and the parity
+  run fails by itself if its corruption misses the idle sketch. All eleven
+  runs pass at 0.870 ns.
+
+Release 1.0 and the fast grade
+------------------------------
+
+.. list-table:: The partition at both grades, sign-off extraction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run r08)
+     - Fast grade (run r13)
+   * - cells after synthesis
+     - 16,406
+     - 17,031
+   * - standard cells placed and routed, taps included
+     - 19,334
+     - 19,818
+   * - utilization in the same outline
+     - 53.9%
+     - 54.1%
+   * - SLVT share
+     - 8.7%
+     - 9.0%
+   * - setup at SS, hold at FF
+     - +8.8 ps, +8.8 ps at 0.943 ns
+     - +29.3 ps, +8.3 ps at 0.870 ns
+   * - power, drop
+     - 38.0 mW, 0.85%
+     - 38.7 mW, 0.74%
+
+The fast partition has 625 more cells after synthesis (3.8%) and 484 more
+placed (2.5%). Synthesis for the shorter period on views without the banned
+AOI, OAI and weakest XOR cells maps the same logic to more, smaller cells, and
+the repair at 0.870 ns adds buffers. The function is the same.
+
+A first fast partition with release 1.0's 5 ps setup margin failed 14 write
+mask inputs of one macro by up to 28.1 ps at global route, because the hold
+repair that follows setup repair pads the macros' inputs. With 20 ps in hand
+the next run failed only ``rst_n`` into a bank's clock gate enable (-30.6 ps),
+whose 350 ps budget left the partition too little for its buffer tree. At
+250 ps that path met (run r13).
+
+Not analysed for the fast grade: the synchronizers' mean time between
+failures, for which the kit gives no metastability data. Each crossing keeps
+its two or three stages and a bound of one core cycle.

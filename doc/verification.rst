@@ -916,6 +916,32 @@ Not covered
   still runs with ideal synchronizers at the seeds' own phases.
 
 
+Merge pass timing
+=================
+
+The specification's pass must end at most 528 ``clk_core`` cycles after the
+edge that sets ``merge_start``, and the design takes 527. The testbench prints
+no figure for it, so ``make pass-timing`` runs the testbench unchanged inside
+a small top (``tests/pass_timing/pass_timing_tb.sv``) that counts the edges
+from the one that sets the top's ``merge_start`` register to the one that
+flips the completion toggle, for every pass of the run ``test=estimate``. It
+fails over the limit, when the testbench fails or when no pass completes.
+All 259 passes take 527 cycles at 0.943 ns and at 0.870 ns (run r16).
+``make pass-timing-fault`` runs it against a limit of 526 cycles and passes
+only if the 527-cycle passes are reported over it.
+
+Fast grade
+==========
+
+The fast grade has release 1.0's RTL, so its testbench, coverage and mutants
+are release 1.0's. The sign-off command runs them again at 0.870 ns on the
+fast levels, with their own synthesized and final netlists in the gate-level
+check. The testbench takes the period from ``+period_ns`` and counts reset
+lengths in cycles, so every run keeps its meaning. The times that it takes in
+nanoseconds (``+corrupt_ns``, ``+macro_counts_ns``) fall at other cycles, and
+the parity run fails by itself if the corruption misses the idle sketch. The
+crossing sweep runs once, on the shared RTL at 0.943 ns.
+
 Not verified yet
 ================
 
