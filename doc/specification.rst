@@ -1119,7 +1119,8 @@ Starting point
 --------------
 
 Release 1.0's routed layouts, timed at 0.870 ns with sign-off's extraction,
-miss setup in the groups below (run r12). The partition was timed twice: as
+miss setup in the groups below (run r12, ``make endpoint-groups
+GROUPS_PERIOD=870`` on run r08's sign-off exports). The partition was timed twice: as
 frozen, with the kit's views, and as its kit update ECO, with the derived views
 and the 12% higher capacitance. The port paths were timed with release 1.0's
 partition budgets of 760 ps outside.
@@ -1153,12 +1154,12 @@ partition budgets of 760 ps outside.
      - none
      -
    * - partition inputs (keys, ``epoch_swap``)
-     - 132, -64.2 ps
-     - 132, -67.4 ps
+     - 132, -64.8 ps
+     - 132, -67.7 ps
      -
    * - partition outputs (hashes, ready, merge stream)
-     - 191, -40.8 ps
-     - 191, -40.3 ps
+     - 191, -40.2 ps
+     - 191, -39.9 ps
      -
    * - estimate divider
      -

@@ -200,3 +200,23 @@ bank-loop: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
 		$(PATHS_STA) -no_init -exit scripts/bank_loop.tcl > $(BANK_BUILD)_$(corner).log 2>&1 || status=1; \
 		tail -1 $(BANK_BUILD)_$(corner).log; cat $(BANK_BUILD)/$(corner).rpt 2>/dev/null; ) \
 	exit $$status
+
+# Failing setup endpoints of a level by group at SS, on a sign-off run's
+# exports, at the constraints' period or another (GROUPS_PERIOD in ps). For the
+# slice, GROUPS_PARTITION_LIB names the partition's SS view.
+GROUPS_BUILD := $(FLAT_BUILD)/groups
+GROUPS_LEVEL ?= hll_partition
+GROUPS_EXPORT ?= $(abspath $(BUILD))/signoff/$(GROUPS_LEVEL)
+GROUPS_PERIOD ?= 943
+GROUPS_SDC ?= constraints/$(call paths_top,$(GROUPS_LEVEL))/func.sdc
+GROUPS_PARTITION_LIB ?=
+
+.PHONY: endpoint-groups
+endpoint-groups: $(call flat_sequential,SS)
+	@GROUPS_REPORT=$(GROUPS_BUILD)/$(GROUPS_LEVEL)_$(GROUPS_PERIOD).rpt GROUPS_PERIOD=$(GROUPS_PERIOD) \
+		GROUPS_TOP=$(call paths_top,$(GROUPS_LEVEL)) GROUPS_ROOT=$(CURDIR) GROUPS_SDC=$(abspath $(GROUPS_SDC)) \
+		GROUPS_LIBERTY='$(call flat_liberty,SS) $(GROUPS_PARTITION_LIB)' \
+		GROUPS_NETLIST=$(GROUPS_EXPORT)/layout/final.v GROUPS_SPEF=$(GROUPS_EXPORT)/parasitics/SS.spef \
+		$(PATHS_STA) -no_init -exit scripts/endpoint_groups.tcl > $(GROUPS_BUILD)_$(GROUPS_LEVEL).log 2>&1 \
+		|| { tail -5 $(GROUPS_BUILD)_$(GROUPS_LEVEL).log; exit 1; }
+	@cat $(GROUPS_BUILD)/$(GROUPS_LEVEL)_$(GROUPS_PERIOD).rpt
