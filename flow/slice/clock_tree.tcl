@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] settings.tcl]
 # mean. Other arcs are unchanged, and later stages read the views themselves.
 proc sink_delay_view {view corner} {
     set delay [partition_insertion $corner]
+    if {$::partition_sink_margin != 0} {
+        set delay [expr {$delay + $::partition_sink_margin}]
+    }
     set handle [open $view]
     set lines [split [read $handle] "\n"]
     close $handle

@@ -74,6 +74,9 @@ set max_wire_length 150
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M6
+# Added to the partitions' insertion delay in the sink delay that the tree
+# builder is given, in ps
+set partition_sink_margin 0
 set partition_insertion_report $::env(PARTITION_INSERTION_REPORT)
 
 # Repair after the tree, at both corners. Hold is padded to 5 ps, because
