@@ -5,7 +5,7 @@ $(if $(SLICE_FINAL),,$(error flow/bump_pitch.mk needs flow/slice.mk included fir
 BUMP_BUILD := $(abspath $(BUILD))/bump_pitch
 BUMP_PITCHES ?= 54 40 30 25 20 15 10
 BUMP_SIZE ?= 10
-BUMP_PARTITION_REPORT ?= $(abspath $(BUILD))/signoff/hll_partition/report.json
+BUMP_PARTITION_REPORT ?= $(SIGNOFF_EXPORTS)/hll_partition$(GRADE_SUFFIX)/report.json
 
 # The routed slice is read as it stands and is not a prerequisite, so that this
 # estimate never starts a layout run.

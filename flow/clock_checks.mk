@@ -10,14 +10,14 @@ CLOCK_CORNERS := SS FF
 
 # Routed netlists and extracted parasitics of each level, from the sign-off
 # exports, and the insertion report that the slice's tree was built with
-CLOCK_PARTITION_EXPORT ?= $(abspath $(BUILD))/signoff/hll_partition
+CLOCK_PARTITION_EXPORT ?= $(SIGNOFF_EXPORTS)/hll_partition$(GRADE_SUFFIX)
 CLOCK_PARTITION_NETLIST ?= $(CLOCK_PARTITION_EXPORT)/layout/final.v
 CLOCK_PARTITION_SPEF_SS ?= $(CLOCK_PARTITION_EXPORT)/parasitics/SS.spef
 CLOCK_PARTITION_SPEF_FF ?= $(CLOCK_PARTITION_EXPORT)/parasitics/FF.spef
 CLOCK_PARTITION_SDC ?= constraints/hll_partition$(GRADE_SUFFIX)/func.sdc
 CLOCK_INSERTION_REPORT ?= $(abspath $(BUILD))/hll_partition/views/hll_partition_insertion_delay.rpt
 
-CLOCK_SLICE_EXPORT ?= $(abspath $(BUILD))/signoff/hll_slice
+CLOCK_SLICE_EXPORT ?= $(SIGNOFF_EXPORTS)/hll_slice$(GRADE_SUFFIX)
 CLOCK_SLICE_NETLIST ?= $(CLOCK_SLICE_EXPORT)/layout/final.v
 CLOCK_SLICE_SPEF_SS ?= $(CLOCK_SLICE_EXPORT)/parasitics/SS.spef
 CLOCK_SLICE_SPEF_FF ?= $(CLOCK_SLICE_EXPORT)/parasitics/FF.spef

@@ -157,7 +157,7 @@ reset-ack-delay-fault:
 # exports: setup and hold at SS, hold at FF. Partition registers count as
 # the slice's macros.
 PATHS_BUILD := $(FLAT_BUILD)/paths
-PATHS_SIGNOFF ?= $(abspath $(BUILD))/signoff
+PATHS_SIGNOFF ?= $(SIGNOFF_EXPORTS)
 PATHS_LEVELS ?= hll_partition hll_slice hll_partition_eco hll_slice_eco hll_partition_fast hll_slice_fast
 PATHS_STA ?= sta
 paths_top = $(patsubst %_fast,%,$(patsubst %_eco,%,$(1)))
@@ -185,7 +185,7 @@ worst-paths: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
 # partition's sign-off exports: the bank loop's slack, the macro clock
 # arrivals and the hold buffers on each worst path
 BANK_BUILD := $(FLAT_BUILD)/bank_loop
-BANK_EXPORT ?= $(abspath $(BUILD))/signoff/hll_partition$(GRADE_SUFFIX)
+BANK_EXPORT ?= $(SIGNOFF_EXPORTS)/hll_partition$(GRADE_SUFFIX)
 BANK_SDC ?= constraints/hll_partition$(GRADE_SUFFIX)/func.sdc
 bank_side_SS := max
 bank_side_FF := min
@@ -206,7 +206,7 @@ bank-loop: $(foreach corner,SS FF,$(call flat_sequential,$(corner)))
 # slice, GROUPS_PARTITION_LIB names the partition's SS view.
 GROUPS_BUILD := $(FLAT_BUILD)/groups
 GROUPS_LEVEL ?= hll_partition
-GROUPS_EXPORT ?= $(abspath $(BUILD))/signoff/$(GROUPS_LEVEL)
+GROUPS_EXPORT ?= $(SIGNOFF_EXPORTS)/$(GROUPS_LEVEL)
 GROUPS_PERIOD ?= 943
 GROUPS_SDC ?= constraints/$(call paths_top,$(GROUPS_LEVEL))/func.sdc
 GROUPS_PARTITION_LIB ?=

@@ -10,6 +10,10 @@ PARTITION_LOGS   := $(PARTITION_BUILD)/logs
 PARTITION_REPORTS := $(PARTITION_BUILD)/reports
 
 export PARTITION_BUILD GRADE
+
+# Sign-off runs of every level, in the top build folder. A fast grade make runs
+# in its own folder under it and is given that folder as TOP_BUILD.
+SIGNOFF_EXPORTS := $(or $(TOP_BUILD),$(abspath $(BUILD)))/signoff
 export PARTITION_SDC := $(abspath $(PARTITION_SDC))
 
 # Sources from the design description, else every file in rtl/

@@ -132,7 +132,7 @@ define slice_stage
 $$(eval $$(call slice_hash,$(SLICE_HASH)/$(1),\
 	$(SLICE_FLOW)/$(1).tcl $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/fast.tcl $(wildcard $(SLICE_FLOW)/pins/*.txt) \
 	$(SLICE_SDC) $(SLICE_KIT_STAMP) $(SLICE_PARTITION_LEF) $(SLICE_PARTITION_SLOW) $(SLICE_PARTITION_FAST) $(slice_input_$(1)) $(slice_extra_$(1)),\
-	$(SLICE_DONT_USE),$(slice_input_$(1))))
+	$(SLICE_DONT_USE),$(slice_input_$(1)) $(slice_extra_$(1))))
 $(SLICE_RESULTS)/$(slice_db_$(1)).odb: $(SLICE_HASH)/$(1)
 	@echo "slice: $(1)"
 	@mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
@@ -151,7 +151,7 @@ SLICE_KIT_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_
 SLICE_EMPTY_CELLS := fakeregfile_.*
 $(eval $(call slice_hash,$(SLICE_HASH)/gds,\
 	$(SLICE_FINAL)/hll_slice.def $(SLICE_FLOW)/stream_gds.py $(SLICE_PARTITION_GDS) $(SLICE_PARTITION_LEF),\
-	$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_KIT_GDS) $(SLICE_EMPTY_CELLS),$(SLICE_FINAL)/hll_slice.def))
+	$(SLICE_TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_KIT_GDS) $(SLICE_EMPTY_CELLS),$(SLICE_FINAL)/hll_slice.def $(SLICE_PARTITION_GDS)))
 $(SLICE_FINAL)/hll_slice.gds: $(SLICE_HASH)/gds
 	@echo "slice: GDS"
 	@klayout -zz -r $(SLICE_FLOW)/stream_gds.py -rd design=hll_slice \
