@@ -3,7 +3,8 @@ Hooking-HLL slice integration guide
 ====================================
 
 The Hooking-HLL slice, ``hll_slice``, is a hardened ASAP7 block that counts
-distinct 64-bit keys on sixteen lanes at 1.06 GHz and passes the hash of every
+distinct 64-bit keys on sixteen lanes at 1.06 GHz, or 1.15 GHz in its fast
+grade (see `Fast grade`_), and passes the hash of every
 key on to the hash-partition stage. It holds eight hardened copies of
 ``hll_partition`` in two rows of four, the ingress strip along its west edge,
 the egress strip along its east edge, and the merge, estimate and register
@@ -541,6 +542,76 @@ pins, pin order, macros and clock tree. Both levels gave SIGNOFF PASS after it
 
 The specification's section *Kit update and ECO* gives the replacement of
 each banned cell.
+
+Fast grade
+==========
+
+The fast grade runs ``clk_core`` at 0.870 ns (1.15 GHz) at SS. It is a drop-in
+for release 1.0: the outline, the ports, their edges, layers and order, the
+function, the register map and the latency are the same, and the RTL is the
+same. What changes is the clock, the timing views, the supply straps and the
+layout inside. It is built on the kit update's views from synthesis on, so it
+holds no banned cell. Its views are in ``build/handoff/fast`` after ``make
+handoff``. The figures below are from the fast levels' sign-off exports of
+run r14 unless a row says otherwise.
+
+.. list-table:: Fast grade against release 1.0
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - Fast grade
+   * - ``clk_core`` period, ``func``
+     - 0.943 ns
+     - 0.870 ns
+   * - ``clk_reg``, scan shift, port budgets, latency
+     - 4.0 ns, 10 ns, as in *Ports*, 8 cycles
+     - the same
+   * - ``clk_core`` at the top's flops, mean (min to max), SS
+     - 283.0 ps (264.8 to 300.1)
+     - 304.0 ps (291.5 to 328.5)
+   * - the same at FF
+     - 175.4 ps (161.4 to 187.6)
+     - 185.0 ps (176.6 to 197.7)
+   * - ``clk_core`` at each partition's flops, mean, SS and FF
+     - 289.2 to 291.1 ps, 177.9 to 184.2 ps
+     - 306.5 to 314.9 ps, 184.6 to 196.2 ps
+   * - ``clk_core`` skew over every flop, SS and FF (limit 60 ps)
+     - 45.7 ps, 35.2 ps
+     - 41.8 ps, 35.1 ps
+   * - partitions' flops after the slice's own, SS and FF (limit 30 ps)
+     - +6.9 ps, +5.2 ps
+     - +7.0 ps, +7.0 ps
+   * - ``clk_reg`` at its flops, mean, SS
+     - 82.3 ps
+     - 84.5 ps
+   * - clock slew, worst tree pin, SS, TT and FF (limit 75 ps at the fast
+       grade only)
+     - 60.5, 51.2 and 48.0 ps (figures only)
+     - 59.3, 50.7 and 48.2 ps, a leaf buffer's input
+   * - M9 supply straps, each rail
+     - 43 of 1.6 um every 10.8 um, VSS at x = 5.4 + 10.8k um, VDD at
+       8.0 + 10.8k um
+     - 72 of 2.0 um every 6.4 um, VSS at x = 3.2 + 6.4k um, VDD at
+       6.2 + 6.4k um (k = 0 to 71)
+   * - M8 straps
+     - 1.6 um, alternating every 5.535 um
+     - 2.0 um, alternating every 5.535 um
+   * - slice drop, worst rail, straps fed along their length
+     - 0.89% (run r08)
+     - DROP_FAST
+   * - bump pitch for 10 um bumps on the straps (estimate)
+     - 15 um or less (run r10)
+     - 20 um or less (run r15)
+
+Balance your clock tree to the insertion above at both corners, as for release
+1.0. The port budgets count from the slice's mean arrival, and they are the
+same picoseconds as release 1.0's, so your wires to the slice need not be
+faster. Your grid above M9 must feed each of the 72 straps of each rail along
+its length, and it must be drawn for the fast grade's strap positions, which
+differ from release 1.0's. The bump figures of run r15 are estimates on the
+same terms as run r10's (see `Bump pitch`_).
 
 Estimated and not verified
 ==========================

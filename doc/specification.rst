@@ -1235,6 +1235,16 @@ Decisions
   ``make clock-slew-partition`` and ``make clock-slew-slice`` measure it at
   every tree pin at SS, TT and FF in both modes, the partitions' trees and
   macro clock pins inside the slice included.
+* **The slice's upper straps are derived from the current.** The fast slice
+  draws about 465 mA a rail (an estimate from the fast partition's sign-off
+  power and the slice's own cells scaled by the clock), 2% more than release
+  1.0. M8 and M9 straps are 2.0 um wide, the widest that the kit allows, and
+  M9 repeats every 6.4 um for each rail (72 straps a rail in place of 43 of
+  1.6 um), the densest that keeps the wide straps' spacing inside the
+  outline. M8 keeps the partitions' pad pitch, and the stacks keep their cut
+  rows, so no M6 track of the buses is lost. The mesh's part of the slice's
+  worst drop falls from 0.57 to 0.21 mV (run r15). Most of that drop lies
+  below M8, in the channel straps and the stacks.
 * **The testbench runs unchanged** at the fast period. It reads
   ``+period_ns``, which the sign-off command sets to 0.870, and counts reset
   lengths in cycles of that period. The times that it takes in nanoseconds
