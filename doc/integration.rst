@@ -600,7 +600,7 @@ run r14 unless a row says otherwise.
      - 2.0 um, alternating every 5.535 um
    * - slice drop, worst rail, straps fed along their length
      - 0.89% (run r08)
-     - DROP_FAST
+     - 0.96% (VDD, at the west edge), VSS 0.64%
    * - bump pitch for 10 um bumps on the straps (estimate)
      - 15 um or less (run r10)
      - 20 um or less (run r15)

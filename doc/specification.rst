@@ -1244,7 +1244,9 @@ Decisions
   outline. M8 keeps the partitions' pad pitch, and the stacks keep their cut
   rows, so no M6 track of the buses is lost. The mesh's part of the slice's
   worst drop falls from 0.57 to 0.21 mV (run r15). Most of that drop lies
-  below M8, in the channel straps and the stacks.
+  below M8, in the channel straps and the stacks. Sign-off reads 0.96% on
+  VDD at the west edge and 0.64% on VSS (run r14), so the slice keeps its
+  1.0% share with 0.04 points to spare.
 * **The testbench runs unchanged** at the fast period. It reads
   ``+period_ns``, which the sign-off command sets to 0.870, and counts reset
   lengths in cycles of that period. The times that it takes in nanoseconds

@@ -34,3 +34,15 @@ r11,1a847e1,hll_partition,release,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"signoff --r
 r11,1a847e1,hll_slice,release,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"signoff --release: SIGNOFF PASS"
 r11,1a847e1,hll_partition_eco,release,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"signoff --release: SIGNOFF PASS"
 r11,1a847e1,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --release: SIGNOFF PASS"
+r12,1a847e1,hll_partition,timed at 0.870 ns (r08 exports),-64.8,,,,,,,"379 failing endpoints: mixer S2 -30.5, S4 -39.7, bank 3 loop -33.2, inputs -64.8, outputs -40.2 (kit's views, 760 ps budgets)"
+r12,1a847e1,hll_partition_eco,timed at 0.870 ns (r08 exports),-67.7,,,,,,,"373 failing endpoints: mixer S2 to S5 -30.5 to -41.4, inputs -67.7, outputs -39.9; bank loop meets"
+r12,1a847e1,hll_slice_eco,timed at 0.870 ns (r08 exports),-36.2,,,,,,,"202 failing endpoints: estimate divider -36.2, rest of the estimate -17.8, merge unit -22.8; buses and control meet"
+r13,3d0ba0e,hll_partition_fast,global route (build 1),-19.2,,+10.1,,3,,,"release 1.0's 5 ps setup margin: 14 write mask ends of one macro fail after hold repair; M4 short at a macro pin, extraction stops"
+r13,3d0ba0e,hll_partition_fast,global route (build 2),-34.1,,,,,,,"setup margin 20 ps: only rst_n into a bank clock gate enable fails (350 ps outside)"
+r13,3d0ba0e,hll_partition_fast,global route (build 3),+25.0,0,+10.1,,,,,"rst_n and merge_start 250 ps outside; no failing endpoint"
+r13,3d0ba0e,hll_partition_fast,routed (trial sign-off),+29.3,0,+8.3 (FF),0,0,3021.1,19818,"28 passed, record not yet written; SLVT 9.0%, utilization 54.1%, drop 0.74%, 38.7 mW; own checks pass"
+r16,97b5669,hll_slice,merge pass timing,,,,,,,,"make pass-timing: 259 passes of 527 cycles at 0.943 and 0.870 ns (limit 528)"
+r14,832eafa,hll_slice_fast,routed (build 1),+34.2,0,+8.2,,0,,,"release 1.0's settings; +30.6 at global route; own clock check FAIL: skew 62.3 ps over all flops (limit 60), partitions +21.4 ps"
+r14,4d991eb,hll_slice_fast,routed (build 2),+38.4,0,+8.0,,0,,,"fast straps and a second leaf buffer at the top's flops: skew 70.0 ps"
+r14,4d991eb,hll_slice_fast,routed (trial sign-off),+45.7,0,+8.4 (FF),0,0,3902.7,30222,"partition sink delay +20 ps: skew 41.8 ps, partitions +7.0 ps; drop 0.96% VDD; failed only levels and record; own checks pass"
+r15,434f666,hll_slice_fast,supply and bump pitch (estimate),,,,,,,,"M8 and M9 2.0 um, M9 every 6.4 um; estimated drop 0.92% VDD; 10 um bumps every 20 um or less keep 1%"
