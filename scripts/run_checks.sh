@@ -36,22 +36,25 @@ signoff_step() {
 }
 
 # The fast grade's checks run beside release 1.0's, on threads of their own:
-# function of both fast levels, the kit update's views, the fast partition
-# through global placement with its gate and equivalence, and the early
-# sign-off of both fast levels. Their progress goes to a log of its own.
+# the kit update's views and the fast partition through global placement with
+# its gate, equivalence and floorplan check, then the function of both fast
+# levels, which read those views, and the early sign-off of both fast levels.
+# Their configurations name the build folder as a variable. Their progress
+# goes to a log of its own.
 fast_checks() {
-    step function_partition_fast signoff_step signoff/hll_partition_fast.toml --only lock,design,bench \
-        --out "$SIGNOFF_OUT/function_partition_fast"
-    step function_slice_fast signoff_step signoff/hll_slice_fast.toml --only lock,design,bench \
-        --out "$SIGNOFF_OUT/function_slice_fast"
+    local build_var="-D build=$BUILD"
     step partition_gate_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-partition-gate
     step partition_equivalence_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" \
         EQUIVALENCE_DATABASE="$PWD/$BUILD/fast/hll_partition/3_3_scan_stitch.odb" fast-partition-equivalence
     step partition_floorplan_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-partition-checks
-    step early_partition_fast signoff_step signoff/hll_partition_fast.toml \
+    step function_partition_fast signoff_step signoff/hll_partition_fast.toml $build_var --only lock,design,bench \
+        --out "$SIGNOFF_OUT/function_partition_fast"
+    step function_slice_fast signoff_step signoff/hll_slice_fast.toml $build_var --only lock,design,bench \
+        --out "$SIGNOFF_OUT/function_slice_fast"
+    step early_partition_fast signoff_step signoff/hll_partition_fast.toml $build_var \
         --early "$BUILD/fast/hll_partition/3_3_scan_stitch.def" --out "$SIGNOFF_OUT/early_partition_fast"
-    step slice_synthesis_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-slice-synth
-    step early_slice_fast signoff_step signoff/hll_slice_fast.toml \
+    step slice_synthesis_fast make BUILD="$BUILD" TOOL_THREADS="$FAST_THREADS" fast-partition-views fast-slice-synth
+    step early_slice_fast signoff_step signoff/hll_slice_fast.toml $build_var \
         --early "$BUILD/fast/hll_slice/synth/hll_slice.v" --out "$SIGNOFF_OUT/early_slice_fast"
 }
 fast_checks > "$BUILD/fast_checks.log" 2>&1 &

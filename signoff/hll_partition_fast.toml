@@ -1,18 +1,22 @@
 include = "signoff/hll_partition_fast.limits.toml"
 design = "designs/hll_partition_fast.json"
 
+# Build folder, which the landing checks move
+[vars]
+build = "build"
+
 [files]
-synth = "build/fast/hll_partition/synth/hll_partition.v"
-def = "build/fast/hll_partition/final/hll_partition.def"
-gds = "build/fast/hll_partition/final/hll_partition.gds"
+synth = "$build/fast/hll_partition/synth/hll_partition.v"
+def = "$build/fast/hll_partition/final/hll_partition.def"
+gds = "$build/fast/hll_partition/final/hll_partition.gds"
 
 # Updated kit from synthesis on: cell LEF without the banned cells
 [platform]
 lef = [
-    "build/kit_update/views/lef/asap7_tech_1x_201209.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7_tech_1x_201209.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
 # Updated kit: Liberty without the banned cells, and 12% more capacitance on
@@ -20,34 +24,34 @@ lef = [
 [[corner]]
 name = "SS"
 role = "slow"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_SS_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_SS_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_SS_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_SS_nldm_220122.lib.gz",
 ]
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_TT_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_TT_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_TT_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_TT_nldm_220122.lib.gz",
 ]
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_FF_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_FF_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_FF_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_FF_nldm_220122.lib.gz",
 ]
 
 [[mode]]

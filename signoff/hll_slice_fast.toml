@@ -1,22 +1,24 @@
 include = "signoff/hll_slice_fast.limits.toml"
 design = "designs/hll_slice_fast.json"
 
-# Sign-off report of the fast partition, which the levels check reads
+# Build folder, which the landing checks move, and the sign-off report of the
+# fast partition, which the levels check reads
 [vars]
+build = "build"
 partition_report = "build/signoff/hll_partition_fast/report.json"
 
 [files]
-synth = "build/fast/hll_slice/synth/hll_slice.v"
-def = "build/fast/hll_slice/final/hll_slice.def"
-gds = "build/fast/hll_slice/final/hll_slice.gds"
+synth = "$build/fast/hll_slice/synth/hll_slice.v"
+def = "$build/fast/hll_slice/final/hll_slice.def"
+gds = "$build/fast/hll_slice/final/hll_slice.gds"
 
 # Updated kit from synthesis on: cell LEF without the banned cells
 [platform]
 lef = [
-    "build/kit_update/views/lef/asap7_tech_1x_201209.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-    "build/kit_update/views/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7_tech_1x_201209.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$build/kit_update/views/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
 # Updated kit: Liberty without the banned cells, and 12% more capacitance on
@@ -24,34 +26,34 @@ lef = [
 [[corner]]
 name = "SS"
 role = "slow"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_SS_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_SS_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_SS_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_SS_nldm_220122.lib.gz",
 ]
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_TT_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_TT_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_TT_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_TT_nldm_220122.lib.gz",
 ]
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx = "build/kit_update/views/rcx_patterns.rules"
+rcx = "$build/kit_update/views/rcx_patterns.rules"
 lib = [
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-    "build/kit_update/views/lib/asap7sc7p5t_*_FF_nldm_211120.lib.gz",
-    "build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_FF_nldm_220122.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+    "$build/kit_update/views/lib/asap7sc7p5t_*_FF_nldm_211120.lib.gz",
+    "$build/kit_update/views/lib/asap7sc7p5t_INVBUF_*_FF_nldm_220122.lib.gz",
 ]
 
 [[mode]]
@@ -70,9 +72,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "hll_partition"
-lef = "build/fast/hll_partition/views/hll_partition.lef"
-gds = "build/fast/hll_partition/final/hll_partition.gds"
-lib = { slow = "build/fast/hll_partition/views/hll_partition_SS.lib", fast = "build/fast/hll_partition/views/hll_partition_FF.lib", typical = "build/fast/hll_partition/views/hll_partition_TT.lib" }
+lef = "$build/fast/hll_partition/views/hll_partition.lef"
+gds = "$build/fast/hll_partition/final/hll_partition.gds"
+lib = { slow = "$build/fast/hll_partition/views/hll_partition_SS.lib", fast = "$build/fast/hll_partition/views/hll_partition_FF.lib", typical = "$build/fast/hll_partition/views/hll_partition_TT.lib" }
 report = "$partition_report"
 
 # Shift mode keeps the functional port budgets
