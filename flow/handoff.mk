@@ -103,9 +103,9 @@ HANDOFF_INPUTS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 .PHONY: handoff handoff-inputs handoff-layout handoff-constraints handoff-liberty handoff-copies \
-	handoff-check handoff-readback handoff-check-fault
+	handoff-check handoff-readback handoff-check-fault handoff-dropin handoff-dropin-fault
 
-handoff: handoff-check handoff-readback
+handoff: handoff-check handoff-readback handoff-dropin
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run '$(HANDOFF_RUN)'
 	@echo "handoff: PASS, views and MANIFEST in $(HANDOFF)"
 
@@ -261,3 +261,27 @@ handoff-check-fault:
 			echo "FAIL: the $$fault fault gives exit $$exit_code"; status=1; \
 		fi; \
 	done; exit $$status
+
+# The fast grade drops in for release 1.0: the same outline, and every signal
+# pin with the same direction, layer and shape in each level's abstract
+handoff_dropin = python3 scripts/handoff_dropin.py --reference $(HANDOFF)/frozen/$(1)/lef/$(1).lef \
+	--candidate $(2) --label "fast $(1)"
+
+handoff-dropin: handoff-liberty
+	@status=0; $(foreach level,$(HANDOFF_LEVELS), \
+		$(call handoff_dropin,$(level),$(HANDOFF)/fast/$(level)/lef/$(level).lef) || status=1;) \
+	exit $$status
+
+# A copy of the fast partition's abstract with one key pin 0.048 um further
+# north, which the comparison must fail
+handoff-dropin-fault:
+	@test -f $(HANDOFF)/fast/hll_partition/lef/hll_partition.lef || { echo "FAIL: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/fault
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r'(PIN key_data\[0\]\n.*?RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)', text, re.S); \
+		moved = match.group(1) + '%g' % (float(match.group(2)) + 0.048) + match.group(3) + '%g' % (float(match.group(4)) + 0.048); \
+		open(sys.argv[2], 'w').write(text[:match.start()] + moved + text[match.end():])" \
+		$(HANDOFF)/fast/hll_partition/lef/hll_partition.lef $(HANDOFF_WORK)/fault/hll_partition_moved.lef
+	@if $(call handoff_dropin,hll_partition,$(HANDOFF_WORK)/fault/hll_partition_moved.lef) > $(HANDOFF_WORK)/fault/dropin.txt; then \
+		cat $(HANDOFF_WORK)/fault/dropin.txt; echo "FAIL: the moved pin was not found"; exit 1; \
+	else grep "^FAIL" $(HANDOFF_WORK)/fault/dropin.txt; echo "PASS: the moved pin fails the drop-in comparison"; fi
