@@ -10,6 +10,9 @@ port swaps sketches and returns the distinct-count estimate. The plan behind it
 is in the *Hooking-HLL slice specification*.
 
 Every synchronous port is sampled and launched on the rising edge of its clock.
+The fast grade (1.15 GHz, ``clk_core`` 0.870 ns) has this interface exactly,
+with the same latency and cycle counts, and only the core clock's period
+differs.
 
 
 Slice ports
@@ -34,7 +37,7 @@ uses ``key_valid[i]``, ``key_data[64i+63:64i]``, ``key_ready[i]``,
      - 1
      - north
      -
-     - core clock, 0.943 ns
+     - core clock, 0.943 ns (0.870 ns in the fast grade)
    * - ``rst_core_n``
      - in
      - 1
