@@ -27,7 +27,9 @@ Views
 abstract, Liberty timing views at SS, TT and FF, the routed netlist, a netlist
 for LVS with power pins and physical cells, SPEF for each corner, stand-alone
 SDC files for each mode and level, the pin orders, and a MANIFEST that names
-every file. Take the file names from the MANIFEST.
+every file. Take the file names from the MANIFEST. The views of release 1.0
+are under ``frozen`` and ``eco`` (after the kit update), and those of the fast
+grade under ``fast``.
 
 The register file macros inside the partitions, ``fakeregfile_128x64``, have
 no layout, so their cells are empty in the GDS. Your chip-level DRC and LVS
