@@ -29,6 +29,21 @@ hll_partition_eco,setup_slack_ns,0.005623
 hll_partition_eco,synth_cells,16759
 hll_partition_eco,timed_endpoints,17436
 hll_partition_eco,wire_length_um,121347
+hll_partition_fast,bench_keys_per_cycle,16
+hll_partition_fast,bench_lanes,16
+hll_partition_fast,bench_max_latency_cycles,8
+hll_partition_fast,cell_area_um2,3021.06
+hll_partition_fast,core_area_um2,9839.02
+hll_partition_fast,die_area_um2,10277.3
+hll_partition_fast,excepted_endpoints,0
+hll_partition_fast,exceptions,3
+hll_partition_fast,hold_slack_ns,0.008291
+hll_partition_fast,period_ns,0.87
+hll_partition_fast,power_mw,38.6881
+hll_partition_fast,setup_slack_ns,0.029275
+hll_partition_fast,synth_cells,17031
+hll_partition_fast,timed_endpoints,17436
+hll_partition_fast,wire_length_um,120774
 hll_slice,bench_keys_per_cycle,16
 hll_slice,bench_lanes,16
 hll_slice,bench_max_latency_cycles,8
@@ -63,3 +78,20 @@ hll_slice_eco,setup_slack_ns,0.036819
 hll_slice_eco,synth_cells,15521
 hll_slice_eco,timed_endpoints,17678
 hll_slice_eco,wire_length_um,541251
+hll_slice_fast,bench_keys_per_cycle,16
+hll_slice_fast,bench_lanes,16
+hll_slice_fast,bench_max_latency_cycles,8
+hll_slice_fast,cell_area_um2,3902.69
+hll_slice_fast,core_area_um2,99687.3
+hll_slice_fast,die_area_um2,99687.3
+hll_slice_fast,excepted_endpoints,363
+hll_slice_fast,exceptions,19
+hll_slice_fast,hold_slack_ns,0.008419
+hll_slice_fast,ingest_keys_per_lane_cycle,1
+hll_slice_fast,max_delays_ns,0.87
+hll_slice_fast,period_ns,0.87
+hll_slice_fast,power_mw,325.397
+hll_slice_fast,setup_slack_ns,0.045713
+hll_slice_fast,synth_cells,15380
+hll_slice_fast,timed_endpoints,17678
+hll_slice_fast,wire_length_um,550418
