@@ -46,3 +46,10 @@ r14,832eafa,hll_slice_fast,routed (build 1),+34.2,0,+8.2,,0,,,"release 1.0's set
 r14,4d991eb,hll_slice_fast,routed (build 2),+38.4,0,+8.0,,0,,,"fast straps and a second leaf buffer at the top's flops: skew 70.0 ps"
 r14,4d991eb,hll_slice_fast,routed (trial sign-off),+45.7,0,+8.4 (FF),0,0,3902.7,30222,"partition sink delay +20 ps: skew 41.8 ps, partitions +7.0 ps; drop 0.96% VDD; failed only levels and record; own checks pass"
 r15,434f666,hll_slice_fast,supply and bump pitch (estimate),,,,,,,,"M8 and M9 2.0 um, M9 every 6.4 um; estimated drop 0.92% VDD; 10 um bumps every 20 um or less keep 1%"
+r17,3cbc35c,hll_partition,sign-off (make signoff --record),+8.8,0,+8.8 (FF),0,0,2997.7,19334,"SIGNOFF PASS; DEF 297686c4a2e0 as r06 to r08"
+r17,3cbc35c,hll_slice,sign-off (make signoff --record),+42.8,0,+6.4 (FF),0,0,3811.2,30113,"SIGNOFF PASS; DEF d175caddfd0b; drop 0.89%"
+r17,3cbc35c,hll_partition_eco,sign-off (make signoff --record),+5.6,0,+9.1 (FF),0,0,3054.4,19710,"SIGNOFF PASS; DEF 9708d023eab5"
+r17,3cbc35c,hll_slice_eco,sign-off (make signoff --record),+36.8,0,+8.5 (FF),0,0,3818.1,30170,"SIGNOFF PASS; DEF 357d36d36783"
+r17,3cbc35c,hll_partition_fast,sign-off (make signoff --record),+29.3,0,+8.3 (FF),0,0,3021.1,19818,"SIGNOFF PASS; DEF 136ef0891803; SLVT 9.0%, drop 0.74%, 38.7 mW"
+r17,3cbc35c,hll_slice_fast,sign-off (make signoff --record),+45.7,0,+8.4 (FF),0,0,3902.7,30222,"SIGNOFF PASS; DEF f5d4f159848b; SLVT 16.8%, drop 0.96%, 325.4 mW"
+r17,3cbc35c,both grades,own checks,+39.4 (fast flat),0,+8.3 (FF),,,,,"all 28 own checks pass: SIGNED OFF; release 1.0 flat +33.2; clock slew 52.7 and 59.3 ps (limit 75); merge pass 527 cycles"
