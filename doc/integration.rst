@@ -555,7 +555,8 @@ same. What changes is the clock, the timing views, the supply straps and the
 layout inside. It is built on the kit update's views from synthesis on, so it
 holds no banned cell. Its views are in ``build/handoff/fast`` after ``make
 handoff``. The figures below are from the fast levels' sign-off exports of
-run r14 unless a row says otherwise.
+run r14, whose layouts the whole sign-off of run r17 rebuilt byte for byte and
+signed off, unless a row says otherwise.
 
 .. list-table:: Fast grade against release 1.0
    :header-rows: 1

@@ -1257,6 +1257,10 @@ Decisions
 Release 1.0 and the fast grade
 ------------------------------
 
+The whole sign-off of run r17 rebuilt the fast layouts of runs r13 and r14
+byte for byte and gave SIGNOFF PASS at both fast levels, so the figures of
+those runs are the signed-off ones.
+
 .. list-table:: The partition at both grades, sign-off extraction
    :header-rows: 1
    :widths: 40 30 30
