@@ -53,3 +53,4 @@ r17,3cbc35c,hll_slice_eco,sign-off (make signoff --record),+36.8,0,+8.5 (FF),0,0
 r17,3cbc35c,hll_partition_fast,sign-off (make signoff --record),+29.3,0,+8.3 (FF),0,0,3021.1,19818,"SIGNOFF PASS; DEF 136ef0891803; SLVT 9.0%, drop 0.74%, 38.7 mW"
 r17,3cbc35c,hll_slice_fast,sign-off (make signoff --record),+45.7,0,+8.4 (FF),0,0,3902.7,30222,"SIGNOFF PASS; DEF f5d4f159848b; SLVT 16.8%, drop 0.96%, 325.4 mW"
 r17,3cbc35c,both grades,own checks,+39.4 (fast flat),0,+8.3 (FF),,,,,"all 28 own checks pass: SIGNED OFF; release 1.0 flat +33.2; clock slew 52.7 and 59.3 ps (limit 75); merge pass 527 cycles"
+r19,7d5acfb,all three designs,hand-off views,,,,,,,,"make handoff: 72 slacks within 0.31 ps of sign-off, every view reads back, both fast abstracts drop in for release 1.0"
