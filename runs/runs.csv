@@ -54,3 +54,9 @@ r17,3cbc35c,hll_partition_fast,sign-off (make signoff --record),+29.3,0,+8.3 (FF
 r17,3cbc35c,hll_slice_fast,sign-off (make signoff --record),+45.7,0,+8.4 (FF),0,0,3902.7,30222,"SIGNOFF PASS; DEF f5d4f159848b; SLVT 16.8%, drop 0.96%, 325.4 mW"
 r17,3cbc35c,both grades,own checks,+39.4 (fast flat),0,+8.3 (FF),,,,,"all 28 own checks pass: SIGNED OFF; release 1.0 flat +33.2; clock slew 52.7 and 59.3 ps (limit 75); merge pass 527 cycles"
 r19,7d5acfb,all three designs,hand-off views,,,,,,,,"make handoff: 72 slacks within 0.31 ps of sign-off, every view reads back, both fast abstracts drop in for release 1.0"
+r18,7d5acfb,hll_partition,release,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"signoff --release: SIGNOFF PASS, record within 2% of r17"
+r18,7d5acfb,hll_slice,release,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"signoff --release: SIGNOFF PASS"
+r18,7d5acfb,hll_partition_eco,release,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"signoff --release: SIGNOFF PASS"
+r18,7d5acfb,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --release: SIGNOFF PASS"
+r18,7d5acfb,hll_partition_fast,release,+29.3,0,+8.3 (FF),0,0,3021.1,19818,"signoff --release: SIGNOFF PASS"
+r18,7d5acfb,hll_slice_fast,release,+45.7,0,+8.4 (FF),0,0,3902.7,30222,"signoff --release: SIGNOFF PASS"
