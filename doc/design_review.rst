@@ -9,7 +9,7 @@ they could show. Findings R1 to R16 came from that review, and R17 to R19 from a
 second review of the corrected plan. R20 to R23 came from reading the landed
 design against the requirements after the routed freeze. R24 to R32 came from a
 review of the fast grade's plan by a reviewer who was given only the
-requirements, the specification and the fast grade's work order. Every fix below is part of the
+requirements, the specification and the fast grade's targets. Every fix below is part of the
 specification. A serious finding is one that gives a wrong result, a lost key, a
 hang or a missed target, and each is covered by a testbench run or a flow run.
 
