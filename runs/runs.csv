@@ -70,3 +70,10 @@ r25,37be2ba,hll_slice_eco,signoff,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --
 r25,37be2ba,hll_partition_fast,signoff,+32.9,0,+8.3 (FF),0,0,3105.5,20581,"signoff --record: SIGNOFF PASS hll_partition_fast"
 r25,37be2ba,hll_slice_fast,signoff,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --record: SIGNOFF PASS hll_slice_fast"
 r25,37be2ba,hll_slice_fast_eco,signoff,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --record: SIGNOFF PASS hll_slice_fast_eco"
+r26,756bca9,hll_partition,release,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"signoff --release: SIGNOFF PASS, record within 2% of r25"
+r26,756bca9,hll_slice,release,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"signoff --release: SIGNOFF PASS"
+r26,756bca9,hll_partition_eco,release,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"signoff --release: SIGNOFF PASS"
+r26,756bca9,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --release: SIGNOFF PASS"
+r26,756bca9,hll_partition_fast,release,+32.9,0,+8.3 (FF),0,0,3105.5,20581,"signoff --release: SIGNOFF PASS (B0)"
+r26,756bca9,hll_slice_fast,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B0)"
+r26,756bca9,hll_slice_fast_eco,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B1)"
