@@ -135,7 +135,8 @@ handoff_changes = python3 scripts/handoff_changes.py --patch $(METAL_ECO_PATCH) 
 	--touched $(HANDOFF_B1)/touched_nets.txt --mask-diff $(HANDOFF_B1)/reports/mask_diff.rpt --out $(HANDOFF_CHANGES)
 
 .PHONY: handoff handoff-inputs handoff-layout handoff-constraints handoff-liberty handoff-copies handoff-reuse \
-	handoff-check handoff-readback handoff-check-fault handoff-dropin handoff-dropin-fault handoff-changes
+	handoff-check handoff-readback handoff-check-fault handoff-dropin handoff-dropin-fault handoff-changes \
+	handoff-changes-fault
 
 handoff: handoff-check handoff-readback handoff-dropin
 	$(if $(filter b1,$(HANDOFF_DESIGNS)),@$(handoff_changes))
@@ -345,3 +346,16 @@ handoff-dropin-fault:
 handoff-changes:
 	@mkdir -p $(dir $(HANDOFF_CHANGES))
 	@$(handoff_changes)
+
+# Give the change list a patch whose XOR gate is another spare of the same
+# island. The target passes only if the list then fails.
+handoff-changes-fault:
+	@test -f $(HANDOFF_B1)/final/hll_slice.v || { echo "FAIL: build B1 first"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/fault
+	@sed 's/^instance spare_register_port_XOR2x1_0$$/instance spare_register_port_XOR2x1_3/' $(METAL_ECO_PATCH) \
+		> $(HANDOFF_WORK)/fault/patch_moved.txt
+	@if cmp -s $(METAL_ECO_PATCH) $(HANDOFF_WORK)/fault/patch_moved.txt; then echo "FAIL: the fault changed nothing"; exit 1; fi
+	@if $(subst --patch $(METAL_ECO_PATCH),--patch $(HANDOFF_WORK)/fault/patch_moved.txt,$(subst --out $(HANDOFF_CHANGES),--out $(HANDOFF_WORK)/fault/changes.rst,$(handoff_changes))) \
+		> $(HANDOFF_WORK)/fault/changes.txt 2>&1; then \
+		cat $(HANDOFF_WORK)/fault/changes.txt; echo "FAIL: the moved spare was not found"; exit 1; \
+	else grep "^FAIL" $(HANDOFF_WORK)/fault/changes.txt; echo "PASS: the moved spare fails the change list"; fi
