@@ -77,3 +77,4 @@ r26,756bca9,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --
 r26,756bca9,hll_partition_fast,release,+32.9,0,+8.3 (FF),0,0,3105.5,20581,"signoff --release: SIGNOFF PASS (B0)"
 r26,756bca9,hll_slice_fast,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B0)"
 r26,756bca9,hll_slice_fast_eco,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B1)"
+r27,756bca9,all,handoff,,,,,,,,"make handoff: 84 slacks within 1.0 ps, every view reads back, B0 and B1 drop in, B1 change list written (658 s)"
