@@ -704,7 +704,8 @@ at both corners: B0's slice registers sit about 15 ps later than release
 1.1's (304.0 ps mean at SS).
 
 The spares left for later changes, by island, are in B1's change list
-(``build/handoff/b1/changes.rst`` after ``make handoff``): every island but
+(``build/handoff/b1/changes.rst`` after ``make handoff``, written in run r27
+from run r25's layouts): every island but
 the register port's is untouched, and that island keeps 8 ``clk_reg`` flops,
 8 multiplexers, 1 inverter and 33 other gates. Its 8 flops are the only spare
 ``clk_reg`` flops left.
