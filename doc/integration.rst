@@ -729,8 +729,8 @@ floorplan, your wiring to its edges and your grid above M9 must be drawn for
 it.
 
 The figures in this section are measured on the narrow slice's hand-off
-views and routed layout and on the trial sign-off of run r28, which judged
-the same layout as the recorded run.
+views (run r31) and on its recorded sign-off and own checks of run r29,
+unless a row names another run.
 
 What stays the same
 -------------------
@@ -920,12 +920,12 @@ section *Narrow slice*).
 Feed every M9 strap of both rails along its whole length, as for B0. Your grid
 above M9, or your bumps, must be drawn for these strap positions, which
 differ from B0's 72 a rail. If you land 10 um bumps on the straps, keep their
-pitch at 40 um or less: the trial sign-off's drop of 0.61% (VDD), scaled by
-the flow's ratio of bump-fed to strap-fed drop, is 0.90% at 40 um and 0.78%
-at 30 um, and 1.07% at 54 um (``make narrow-bump-pitch``, run r28, an
+pitch at 40 um or less: the sign-off's drop of 0.61% (VDD), scaled by the
+flow's ratio of bump-fed to strap-fed drop, is 0.90% at 40 um and 0.78% at
+30 um, and 1.07% at 54 um (``make narrow-bump-pitch``, run r29, an
 estimate).
 
-.. list-table:: Figures of the narrow slice, trial sign-off of run r28
+.. list-table:: Figures of the narrow slice, sign-off and own checks of run r29
    :header-rows: 1
    :widths: 50 50
 
@@ -939,12 +939,13 @@ estimate).
      - +9.2 ps; flat across the hierarchy +8.2 ps, S0 to S1 +31.5 ps,
        S6 to S7 +30.2 ps
    * - record crossing under its 870 ps bound
-     - +132.3 ps (B0 +160.8 ps by the same check)
+     - +132.3 ps (B0 +160.8 ps by the same check), from ``make crossing-slack``
+       on run r28's third trial sign-off of the same layout
 
 The narrow slice's clock tree is new, so B0's insertion figures in
 `Revision B`_ do not apply. Balance your tree to the narrow slice's own
-insertion delay at both corners, which its sign-off run gives (about 342 ps
-to the top's flops at SS in run r28's trial sign-off).
+insertion delay at both corners, which its sign-off run gives (a mean of
+342.0 ps to the top's flops at SS and 209.8 ps at FF in run r29).
 
 Estimated and not verified
 ==========================
