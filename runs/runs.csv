@@ -97,3 +97,10 @@ r29,70ac308,all,signoff,,,,,,,,"make signoff --record from a fresh clone: SIGNED
 r30,2a39192,all,landing checks,,,,,,,,"29 of 29 steps pass in 757 s; the script expected 26 and failed, count raised to 29"
 r31,70ac308,all,handoff,,,,,,,,"make handoff HANDOFF_RUN=r29: 96 slacks within 1.0 ps, every view reads back, narrow slice views added (11.1 min)"
 r32,e02e858,hll_slice_narrow,release,+38.4,0,+9.2 (FF),0,0,3972.2,31764,"signoff --release: SIGNOFF PASS, record 19 of 19 (18.0 min); the other seven levels not yet"
+r33,0ac22ea,hll_partition,release,+8.8,0,+8.8 (FF),0,0,2997.7,19334,"signoff --release: SIGNOFF PASS, record 17 of 17"
+r33,0ac22ea,hll_slice,release,+42.8,0,+6.4 (FF),0,0,3811.2,30113,"signoff --release: SIGNOFF PASS (second start, the first stopped out of memory)"
+r33,0ac22ea,hll_partition_eco,release,+5.6,0,+9.1 (FF),0,0,3054.4,19710,"signoff --release: SIGNOFF PASS"
+r33,0ac22ea,hll_slice_eco,release,+36.8,0,+8.5 (FF),0,0,3818.1,30170,"signoff --release: SIGNOFF PASS"
+r33,0ac22ea,hll_partition_fast,release,+32.9,0,+8.3 (FF),0,0,3105.5,20581,"signoff --release: SIGNOFF PASS (B0)"
+r33,0ac22ea,hll_slice_fast,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B0)"
+r33,0ac22ea,hll_slice_fast_eco,release,+45.3,0,+3.9 (FF),0,0,4135.2,32547,"signoff --release: SIGNOFF PASS (B1)"
