@@ -67,9 +67,11 @@ Testbench runs are named by their ``test`` plusarg.
        over in that window were dropped. ``reg_ack`` had the same window.
      - serious
      - Each port is the AND of its register and the asynchronously asserted
-       output of its domain's reset synchronizer, a path bounded by
-       ``set_max_delay``.
-     - ``test=reset_alone``, reset asserted in mid-traffic at every phase of a cycle
+       output of its domain's reset synchronizer. The path to ``key_ready`` is
+       bounded by ``set_max_delay``, and the path to ``reg_ack`` is cut for
+       setup and held below 2,200 ps by ``make reset-ack-delay``.
+     - ``test=reset_alone``, reset asserted in mid-traffic at every phase of a
+       cycle, and ``make reset-ack-delay``
    * - R5
      - A core reset during a pass left the toggle as it was, so ``BUSY`` stayed
        set for ever. With the toggle at 1, its return to 0 read as a finished

@@ -688,8 +688,10 @@ flops have no asynchronous reset.
 ``key_ready`` is the AND of the top's ready register and the core synchronizer
 output, and ``reg_ack`` is the AND of the acknowledge register and the register
 synchronizer output. Each therefore falls in the cycle in which its reset is
-asserted, before the synchronous reset reaches any register. These two paths are
-bounded by ``set_max_delay``.
+asserted, before the synchronous reset reaches any register. The path to
+``key_ready`` is bounded by ``set_max_delay``. The path to ``reg_ack`` is cut
+for setup and held below 2,200 ps by the project's own check (document *Timing
+constraints*, section *Clock domain crossings and resets*).
 
 Reset of one domain
 -------------------
@@ -794,11 +796,13 @@ Clock-domain crossings
 ======================
 
 All crossings are between ``clk_core`` and ``clk_reg`` in the top. Every
-crossing path and both asynchronous reset paths to the ports are bounded by
-``set_max_delay`` of one ``clk_core`` period (0.943 ns, and 0.870 ns in the
-fast grade and its revisions), with the hold check
-removed, and none is declared false. The synchronizer flops carry no reset, so
-they keep sampling through a reset of either domain.
+crossing path and the paths from the two reset inputs, the ``rst_core_n`` path
+to ``key_ready`` among them, are bounded by ``set_max_delay`` of one
+``clk_core`` period (0.943 ns, and 0.870 ns in the fast grade and its
+revisions), and their hold checks are removed. The one exception is
+``rst_reg_n`` to ``reg_ack``, the only path declared false for setup (see
+*Resets*). The synchronizer flops carry no reset, so they keep sampling
+through a reset of either domain.
 
 .. list-table:: Crossings
    :header-rows: 1
