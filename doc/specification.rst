@@ -50,7 +50,7 @@ plan behind them.
    * - Banks per partition
      - 4, each with macro ``A[b]`` (set 0) and ``B[b]`` (set 1)
    * - Lane FIFO depth, reserve
-     - 16 entries, 10 entries
+     - 16 entries, 11 entries
 
 The lane count is the parameter that moves size most. It is fixed at the value
 whose placed cell count for the slice comes nearest the required 193,000. The
@@ -441,7 +441,7 @@ approximated from a 65-entry table and linear interpolation:
 4. ln1pf = LNT[i] + floor((LNT[i+1] - LNT[i]) * r / 64).
 5. L = 12 * LN2 - (e * LN2 + ln1pf), in units of 2^-20. L is never negative
    for V from 1 to 4,096 and is at most 8,721,804 (24 bits).
-6. LC = (L + 128) >> 8, which is round(4096 * L / 2^20), at most 34,069.
+6. LC = (L + 128) >> 8, which is round(4096 * L / 2^20), at most 34,070.
 
 Selection
 ---------
