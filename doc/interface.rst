@@ -417,7 +417,7 @@ ignored on writes. Reset values are those after a register-side reset.
    * - 1
      - ``ABORTED``
      - W1C
-     - a core reset ended a swap in progress
+     - a core reset ended a swap in progress (never set in RECOVER)
    * - 2
      - ``REFUSED``
      - W1C
@@ -629,6 +629,9 @@ Where requests meet
      - the pass completes in the core and its result is discarded. ``BUSY`` stays
        1 in RECOVER until the pass has ended, and the next swap returns its own
        estimate
+   * - core reset during RECOVER
+     - no flag is set. ``BUSY`` reads 1 and ``ABORTED`` 0 until RECOVER ends
+       after the core has finished clearing, and ``BUSY`` then clears
    * - register-side reset during a ``SWAP`` access
      - if the access was performed before the reset reached the register logic,
        the core may start a pass, whose result is discarded as above.

@@ -879,9 +879,12 @@ edge at which the reset returns the toggle to 0, and stays 1 until every
 partition is done clearing. Its synchronizer has one stage fewer than the
 toggle's, so the register side sees ``core_down`` no later than the toggle edge
 that the reset causes, even with one cycle of synchronizer uncertainty. While
-``core_down`` is synchronized high the register side ignores toggle edges. If
-``BUSY`` is 1 it clears ``BUSY``, sets ``ABORTED`` and keeps the last estimate.
-A core reset therefore never looks like a finished pass.
+``core_down`` is synchronized high the register side ignores toggle edges.
+Outside RECOVER, if ``BUSY`` is 1, it clears ``BUSY``, sets ``ABORTED`` and
+keeps the last estimate. In RECOVER a core reset sets no flag, because no swap
+that software started can be in progress. ``BUSY`` stays 1 until RECOVER ends,
+after the core has finished clearing. A core reset therefore never looks like
+a finished pass.
 
 RECOVER
 -------
