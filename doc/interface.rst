@@ -545,10 +545,13 @@ assert both resets together.
        after assertion. ``hash_valid`` is then 0 until the first key accepted
        after the reset reaches the port
    * - register port
-     - keeps working. ``CORE_DOWN`` reads 1 within 4 ``clk_reg`` cycles of the
-       assertion, and until a few cycles after clearing ends. A swap in progress
-       ends with ``ABORTED``. ``ESTIMATE``, ``PARITY_COUNT`` and ``VALID`` keep
-       their values
+     - keeps working. ``CORE_DOWN`` follows the core's ``core_down`` flag,
+       which rises at the first synchronous reset edge and falls at the
+       ``clk_core`` edge at which ``key_ready`` rises, the 134th after the
+       release. An access performed at the third ``clk_reg`` edge after a
+       change of the flag, or the fourth, is the first to read the new value.
+       A swap in progress ends with ``ABORTED``, and in RECOVER no flag is
+       set. ``ESTIMATE``, ``PARITY_COUNT`` and ``VALID`` keep their values
    * - sketch
      - both epochs are lost. The epoch that starts after the reset is counted
        by the next pass
