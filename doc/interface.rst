@@ -512,9 +512,13 @@ swap, or, from raising ``reg_req`` until 40 ``clk_core`` cycles after
 the closing epoch, and send them again once that window has passed. Either
 way the epoch of every distinct key is known whatever the marker's edge.
 
-``BUSY`` clears after the old-epoch updates have drained, the merge and estimate
-have run (specification, section *Pass timing*), and the result has crossed
-back in 3 or 4 ``clk_reg`` cycles.
+The core sets ``merge_start`` at most 15 ``clk_core`` cycles after the ``SWAP``
+access when the lanes are idle around it. Whatever the traffic, it sets it at
+most 47 cycles after the access, which is the case of lane FIFOs full of
+old-epoch updates. ``BUSY`` therefore clears at most 575 ``clk_core`` cycles
+and 5 ``clk_reg`` cycles after the access, which is 562 ns at 0.943 ns and
+520 ns in the fast grade. The specification derives these counts in section
+*Pass controller*.
 
 
 Resets at the ports

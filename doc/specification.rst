@@ -337,6 +337,55 @@ The pass controller in the top runs on ``clk_core``:
 3. It issues ``merge_start``, a one-cycle pulse, through registers of equal depth
    to all eight partitions and to the merge unit.
 
+The table counts ``clk_core`` edges from the ``SWAP`` access. Edge 1 is the
+first ``clk_core`` edge after the ``clk_reg`` edge that performs the access.
+The request synchronizer may take one edge more, which moves every later edge
+by one. D is the number of cycles after edge 10 until the last old-epoch
+update of the slowest bank enters its register P1 (see *Bank pipeline*), and 0
+when no old-epoch update is left in a lane FIFO after edge 10.
+
+.. list-table:: From the ``SWAP`` access to ``merge_start``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - 1 and 2
+     - the two stages of the request synchronizer take the request
+   * - 3
+     - the marker enters S0 with the keys accepted at this edge, which are the
+       first of the new epoch. The controller leaves idle, and
+       ``pass_running`` and the acknowledge rise
+   * - 4
+     - S1 captures the marker, and every partition clears ``drained``
+   * - 10
+     - the marker moves from S6 to U1 and the filling set flips. The update of
+       the last old-epoch key, accepted at edge 2, enters its lane FIFO
+   * - 11
+     - the marker leaves U1
+   * - 11 + D
+     - the last old-epoch update, if there is one, is written
+   * - 12 + D
+     - every partition sets ``drained``
+   * - 13 + D
+     - the controller registers that all eight ``drained`` bits are 1
+   * - 14 + D
+     - ``merge_start`` is set, which is edge S of *Pass timing*
+
+A lane FIFO holds at most 16 entries, and a bank takes one update per cycle
+from its two FIFOs in round-robin order. A FIFO that is not empty is therefore
+served at least every second cycle, whatever the other FIFO holds, and D is at
+most 2 x 16 = 32. With the synchronizer's extra edge, ``merge_start`` is set at
+most 15 ``clk_core`` edges after the access when D is 0, as when the lanes are
+idle around the swap, and at most 47 edges whatever the traffic.
+
+The merge and estimate then take at most 528 cycles, and the result crosses to
+``clk_reg`` through the three-stage toggle synchronizer. ``BUSY`` clears at
+the fourth ``clk_reg`` edge after the record is written, or the fifth. It
+therefore clears at most 575 ``clk_core`` cycles and 5 ``clk_reg`` cycles after
+the access, which is 562 ns with ``clk_core`` at 0.943 ns and 520 ns at
+0.870 ns.
+
 Merge reader
 ------------
 
