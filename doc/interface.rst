@@ -475,7 +475,8 @@ and its own error count. You can judge each estimate by it without clearing
        pass completes
    * - write to 0x06
      - acknowledged and ignored
-   * - read on the edge at which a pass completes
+   * - read on the ``clk_reg`` edge at which ``BUSY`` clears at the end of a
+       pass
      - returns the value before the edge, as for ``ESTIMATE``
    * - first access after a register-side reset (the fourth ``clk_reg`` edge
        after the release, or the fifth, as the register-side reset table says)
@@ -629,9 +630,10 @@ Where requests meet
        rises. No pass runs, and ``ESTIMATE`` is kept
    * - core reset during a pass
      - the pass ends with ``ABORTED`` and ``ESTIMATE`` is kept. A reset asserted
-       from 4 ``clk_core`` cycles before the pass completes to 3 ``clk_reg``
-       cycles after may be reported either as that pass's completion or as an
-       abort, and both outcomes are correct
+       from 4 ``clk_core`` cycles before the core writes the pass's result
+       record (edge S+527 of the specification's *Pass timing*) to 3
+       ``clk_reg`` cycles after that edge may be reported either as that
+       pass's completion or as an abort, and both outcomes are correct
    * - register-side reset during a pass
      - the pass completes in the core and its result is discarded. ``BUSY`` stays
        1 in RECOVER until the pass has ended, and the next swap returns its own
@@ -643,7 +645,7 @@ Where requests meet
      - if the access was performed before the reset reached the register logic,
        the core may start a pass, whose result is discarded as above.
        Otherwise nothing is sent
-   * - ``SWAP`` at the edge at which a pass completes
+   * - ``SWAP`` at the ``clk_reg`` edge at which ``BUSY`` clears
      - refused, because the write sees ``BUSY`` = 1
    * - any access during a core reset
      - performed as usual
@@ -662,7 +664,8 @@ Where requests meet
        ignore writes
    * - W1C write on the edge at which the block sets the same flag
      - the flag stays set
-   * - write to ``PARITY_COUNT`` on the edge at which a pass completes
+   * - write to ``PARITY_COUNT`` on the ``clk_reg`` edge at which ``BUSY``
+       clears at the end of a pass
      - the count becomes the error count of that pass
    * - read on the edge at which a register changes
      - returns the value before the edge

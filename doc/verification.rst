@@ -860,12 +860,12 @@ pass read as done at 528 ns instead of 512 ns. This happened in exactly the
 still finished the pass 481 to 483 ns after the swap. In every failing case
 the core reset was asserted 1.7 to 8.7 ns after ``pass_toggle`` had flipped,
 and the register side reported the pass as complete, which the *Hooking-HLL
-slice interface* allows for a reset from 4 ``clk_core`` cycles before
-completion to 3 ``clk_reg`` cycles after (section *Where requests meet*). The
-RTL was therefore left as it is. The run now requires ``ABORTED`` only for a
-reset more than 52 ns (one more poll) before the calibrated end, and starts
-its core resets 56 ns before it, so that two of its 30 core resets still
-require the abort.
+slice interface* allows for a reset from 4 ``clk_core`` cycles before the
+core writes the result record to 3 ``clk_reg`` cycles after that edge (section
+*Where requests meet*). The RTL was therefore left as it is. The run now
+requires ``ABORTED`` only for a reset more than 52 ns (one more poll) before
+the calibrated end, and starts its core resets 56 ns before it, so that two of
+its 30 core resets still require the abort.
 
 You can see what the model adds on a faulty copy of the register port in which
 the completion toggle has two synchronizer stages instead of three
