@@ -188,7 +188,9 @@ Clocks
 ``clk_core`` enters at the middle of the north edge and runs down the centre
 column channel to the partitions and the strips. ``clk_reg`` drives only the
 register port at the north end of that channel. Both trees are inside the
-slice, so you deliver each clock to its pin only.
+slice, so you deliver each clock to its pin only. ``clk_reg`` must run at
+exactly 4.0 ns, because the register port's crossings and reset lengths are
+specified and simulated at that period only.
 
 .. list-table:: Insertion delay and skew
    :header-rows: 1
@@ -470,7 +472,8 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each is
 released through a synchronizer in its own domain. Both clocks must run
-while either reset is asserted, and at power-on you assert both together.
+continuously, during a reset and after it, and at power-on you assert both
+together.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -49,7 +49,7 @@ uses ``key_valid[i]``, ``key_data[64i+63:64i]``, ``key_ready[i]``,
      - 1
      - north
      -
-     - register port clock, 4.0 ns, asynchronous to ``clk_core``
+     - register port clock, exactly 4.0 ns, asynchronous to ``clk_core``
    * - ``rst_reg_n``
      - in
      - 1
@@ -526,8 +526,8 @@ Resets at the ports
 ===================
 
 The minimum length of each reset is given in the specification, section
-*Resets*. Both clocks must run during a reset. At power-on you
-assert both resets together.
+*Resets*. Both clocks must run continuously, during a reset and after it. At
+power-on you assert both resets together.
 
 .. list-table:: Core reset
    :header-rows: 1

@@ -648,7 +648,7 @@ Clocking
      - partition and top
    * - ``clk_reg``
      - ``clk_reg``
-     - 4.0 ns (250 MHz), asynchronous to ``clk_core``
+     - exactly 4.0 ns (250 MHz), asynchronous to ``clk_core``
      - 10 ns (100 MHz)
      - top only
 
@@ -759,7 +759,8 @@ progress, but the result of that pass is discarded.
 
 When both resets are asserted together, as at power-on, each domain resets as
 above. RECOVER then ends after the core has finished clearing. Both clocks must
-run while a reset is asserted, because every term below counts clock edges.
+run continuously, during a reset and after it, because every term below counts
+clock edges and each crossing needs the receiving clock to see every change.
 
 Minimum reset lengths
 ---------------------
@@ -901,6 +902,10 @@ than 528 ``clk_core`` cycles (about 125 ``clk_reg`` cycles), and ``core_down``
 stays high for more than 128 ``clk_core`` cycles (about 30 ``clk_reg`` cycles),
 during which every ``SWAP`` write is refused. The handshake is therefore idle
 again before the register side can accept the next ``SWAP``.
+
+These counts, and those of *Minimum reset lengths*, rest on a ``clk_reg``
+period of exactly 4.0 ns. The register port is specified, constrained and
+simulated at that period only.
 
 Completion
 ----------
